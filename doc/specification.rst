@@ -1,0 +1,369 @@
+Hebe-SIC specification
+======================
+
+Hebe-SIC is the tap-weight adaptation engine of the analog canceller. It receives
+the transmit reference and the receive residual on four 8b/10b lanes, captures a
+snapshot of 1,024 samples of each stream, splits both streams into 64 subbands,
+updates a normalized LMS estimate of the leakage in each subband and fits eight
+complex tap weights, which it loads into the canceller's DAC bank. The block is
+one flat level, ``hebe``, in sky130hd at 82 MHz, with about 38,000 standard
+cells and seven SRAM macros.
+
+Ports, registers and the outcome of every collision are in ``interface.rst``.
+The bit-exact reference model is ``model/hebe_model.py``. Where this document and
+the model disagree, the model is wrong.
+
+Data flow
+---------
+
+.. code-block:: text
+
+   lane_data0..3 -> lane_rx x4 -> deskew -> unpack -> capture -> bank0..bank3
+   bank0..bank3 -> channelizer (polyphase + FFT) -> bin_update <-> refbins, estimates
+   estimates, matrix -> fit -> tap_weight, tap_load
+
+Lane mapping: lane 0 carries reference I, lane 1 reference Q, lane 2 residual I
+and lane 3 residual Q. Each lane carries 12-bit two's complement samples at
+40 MS/s.
+
+Lane format
+-----------
+
+Each lane PHY delivers a 20-bit code group on every rising edge of its lane clock
+(31.25 MHz). ``lane_data[0]`` is the earliest bit on the line, so the serial
+stream is ``bit[20n + i] = lane_data[i]`` of group ``n``. The PHY does not align
+the groups, so a code group can start at any of the 20 bit positions.
+
+A 10-bit symbol is sent as ``a b c d e i f g h j`` with ``a`` first. A word is two
+symbols. The first symbol carries the low byte of the 16-bit word and the second
+the high byte. The transmitter keeps one running disparity across all symbols.
+
+A lane frame is 25 words (800 ns):
+
+- word 0 is the alignment marker: K28.5 (comma) as the first symbol and D21.5
+  (0xB5) as the second;
+- words 1 to 24 carry 32 samples in 8 groups of three words. Group ``g`` holds
+  samples ``4g`` to ``4g + 3``. With ``{w2, w1, w0}`` as a 48-bit value, sample
+  ``4g + k`` is bits ``12k + 11`` to ``12k``.
+
+The lanes carry no idle words. The four lanes are sent from one transmitter, so
+they have the same word rate, but each arrives with its own phase and with up to
+4 words of skew against the others.
+
+Lane receive
+------------
+
+Word alignment
+~~~~~~~~~~~~~~
+
+The aligner keeps the last two code groups as a 40-bit window, earlier group in
+the low half. It looks for the comma pattern ``0011111`` or ``1100000`` in bits
+``a`` to ``f`` of a symbol that starts at offset ``o`` (0 to 19) of the window.
+
+- HUNT: at the first comma, the aligner takes its offset and starts counting
+  words. Nothing is written to the elastic buffer.
+- CHECK: 25 words later there must be a comma at the same offset. If there is,
+  the lane has word lock. If not, the aligner goes back to HUNT.
+- LOCK: every word at the held offset is decoded and written to the elastic
+  buffer. A comma must appear at the held offset every 25 words. Two missed
+  commas in a row drop word lock and return the aligner to HUNT.
+
+Decode
+~~~~~~
+
+Each symbol is decoded with the standard 8b/10b table (both disparity columns).
+A symbol that is in neither column is a code error. Running disparity is not
+checked. A word is stored as 18 bits: the 16-bit data, a marker flag (first
+symbol is K28.5) and a code-error flag (either symbol invalid).
+
+Elastic buffer
+~~~~~~~~~~~~~~
+
+Eight entries of 18 bits, with 4-bit pointers. The write side (``lane_clk``)
+writes one word per lane cycle while the lane has word lock and never refuses a
+word, because the PHY cannot stall. The write pointer crosses to ``core_clk`` as
+a Gray code through a two-stage synchronizer. The read side (``core_clk``) holds
+the read pointer, the synchronizer, the read multiplexer and the read register,
+and sits beside its lane.
+
+- The buffer is empty when the synchronized write pointer equals the read
+  pointer. A read of an empty buffer never happens.
+- Overflow is judged on the read side: the synchronized write pointer is more
+  than 8 ahead of the read pointer (difference modulo 16 of 9 or more).
+- The read pointer crosses back to the lane as a Gray code through a two-stage
+  synchronizer. The write side uses it for the buffer-high warning: occupancy as
+  seen from the write side of 7 or more sets the lane's ``BUFFER_HIGH`` status
+  bit. The warning is conservative (the read pointer it sees is late) and drops
+  no lock.
+
+Storage words travel to the read register under a 10 ns bound and the Gray
+pointers under 6 ns with 2 ns of bit-to-bit spread (see the constraints).
+
+Deskew
+------
+
+Deskew runs in ``core_clk`` and controls the four read pointers.
+
+1. Disarmed until all four lanes report word lock (through synchronizers).
+2. Search: each lane with a non-marker word at its read head drops that word.
+   A lane with a marker at its head waits. When the first lane shows a marker,
+   a window of 16 core cycles opens. If all four show a marker by its end, one
+   release consumes the four markers on the same cycle and deskew is locked.
+   Otherwise every lane waiting at a marker drops it and the search continues.
+3. Locked: the four buffers are read in lockstep whenever all four are
+   non-empty. Every 25th word must be a marker on all four lanes and no other
+   word may be one.
+
+Lock drops and the search restarts (from step 1) on any of these events. Each
+sets the named sticky bit of the affected lane in ``LANE_ERROR``:
+
+======================================== ==================
+event                                    bit
+======================================== ==================
+marker missing, or marker out of place   ``MARKER``
+code error in a marker word              ``CODE``
+overflow                                 ``OVERFLOW``
+lane reset, or loss of word lock         ``LINK``
+======================================== ==================
+
+A code error in a payload word sets ``CODE`` but does not drop lock.
+
+The release path runs from the four registered head-is-marker flags through one
+AND gate to the four read-pointer enables in one core cycle.
+
+Unpack and capture
+------------------
+
+After release, unpack turns every three lockstep payload words of a lane into
+four samples and pairs the lanes into a reference sample (lane 0 as I, lane 1 as
+Q) and a residual sample (lane 2 as I, lane 3 as Q).
+
+A capture starts at the first lockstep marker read after the sequencer enters
+the capture phase, and stores the 1,024 samples of each stream that follow it.
+Sample ``n`` (0 to 63) of 64-sample frame ``f`` (0 to 15) of stream ``s``
+(0 reference, 1 residual) is written to bank ``(f + 2s) mod 4`` at address
+``256s + 64(f div 4) + n``. The word is ``{Q, I}``, each sign-extended to 16
+bits. Reference and residual samples of one frame go to different banks.
+
+``CAPTURE_TIME`` holds the value of the cycle counter (``TIME``) in the cycle in
+which the write of reference sample 0 is presented to its bank.
+
+A capture is abandoned when deskew lock drops before the last sample is written,
+for any reason in the table above. ``IRQ_STATUS.ABANDONED`` is set and the
+sequencer returns to idle (or, with ``CTRL.RUN`` set, waits for lock and starts a
+new capture). Once the last sample is written, the lanes are no longer needed and
+the iteration runs to its end whatever the lanes do.
+
+Channelizer
+-----------
+
+``P`` is the parameter ``TAPS_PER_BRANCH`` (3 or 4). There are ``K = 17 - P``
+outputs per stream. Outputs are produced in the order reference 0, residual 0,
+reference 1, residual 1, and so on, one complex sample every two cycles, 64
+samples an output, with no gap between outputs.
+
+Polyphase filter
+~~~~~~~~~~~~~~~~
+
+``x_s[m]`` is sample ``m`` (0 to 1023) of stream ``s``, with 12-bit components.
+``h[i]`` (``i`` from 0 to ``64P - 1``) is the prototype filter, 16-bit signed
+integers generated by the model into ``rtl/hebe_coeff_pkg.sv``. For output ``k``
+and ``n`` from 0 to 63, with ``a`` standing for the I or the Q component:
+
+.. code-block:: text
+
+   acc_a = sum over p = 0..P-1 of h[64p + n] * x_s[64(k + p) + n].a      (exact)
+   v_a   = sat16((acc_a + 2048) >>> 12)
+
+Output ``k`` reads frames ``k`` to ``k + P - 1``, one from each bank, so every
+bank is read at most once per sample.
+
+The prototype is a Hann-windowed sinc, ``h[i] = round(16384 * w(i) *
+sinc((i - (64P - 1)/2) / 64))``, with ``w`` the periodic Hann window of length
+``64P``.
+
+FFT
+~~~
+
+The FFT input is ``z[n] = 2 v[n]`` as 18-bit components. The FFT is a 64-point
+radix-2^2 decimation-in-frequency flow graph of six butterfly stages with spans
+32, 16, 8, 4, 2 and 1, arranged as three stage pairs:
+
+- first stage of a pair (BF2I, span ``L/2`` for a group of ``L`` points):
+  ``a' = (a + b) >>> 1`` and ``b' = (a - b) >>> 1`` on each component (floor);
+- between the two stages of a pair, the element at index ``m`` of the group is
+  multiplied by ``-j`` (``(re, im) -> (im, -re)``) when ``m`` is in
+  ``[3L/4, L)``;
+- second stage of a pair (BF2II, span ``L/4``): as the first;
+- after the first and second pairs (``L`` = 64 and 16), the element at index
+  ``m = (L/2) k1 + (L/4) k2 + n3`` of the group is multiplied by the twiddle
+  ``W_L^(n3 (k1 + 2 k2))``, ``W_L = exp(-j 2 pi / L)``; the third pair has no
+  twiddle;
+- each pair then works on the four groups of ``L/4`` consecutive elements.
+
+A twiddle ``W = exp(-j theta)`` is stored as ``c = round(16384 cos theta)`` and
+``s = round(16384 sin theta)``, and applied to ``(a, b)`` as
+
+.. code-block:: text
+
+   re = sat18((a c + b s + 8192) >>> 14)
+   im = sat18((b c - a s + 8192) >>> 14)
+
+After the six stages, element ``m`` holds bin ``bitrev6(m)``. The bins leave the
+FFT in that order (``m`` = 0 to 63), one every two cycles. The channelizer output
+is ``X = X18 >>> 2`` as 16-bit components, which cannot overflow.
+
+Bin update
+----------
+
+Bins arrive in FFT output order. For each bin ``b`` the update keeps ``P_b``
+(32-bit unsigned) and ``H_b`` (16-bit components, Q2.14) in the estimates memory
+and ``X_b`` and ``g_b`` in the refbins memory. ``MU_SHIFT``, ``P_SHIFT`` and
+``EPS`` are registers.
+
+Reference output ``k``, bin ``b`` (``X`` is the reference bin):
+
+.. code-block:: text
+
+   pow = X.i^2 + X.q^2                                  (31 bits)
+   P   = pow                                   if k = 0
+   P   = P_old + ((pow - P_old) >>> P_SHIFT)   otherwise (33-bit signed difference)
+   D   = max(1, min(P + EPS, 2^32 - 1))
+   e   = floor(log2 D)
+   m9  = D >> (e - 8) if e >= 8, else D << (8 - e)      (256..511)
+   r   = (2^17 + (m9 >> 1)) div m9                      (256..512)
+   s   = min(63, e + max(MU_SHIFT, 5) - 5)
+   g   = {s, r}
+
+``P`` is written back, and ``X`` and ``g`` are written to refbins.
+
+Residual output ``k``, bin ``b`` (``E`` is the residual bin, ``X`` and ``g`` are
+read back from refbins):
+
+.. code-block:: text
+
+   C.i = E.i X.i + E.q X.q
+   C.q = E.q X.i - E.i X.q
+   dH  = sat16((C * r) >>> s)                        each component
+   H   = sat16(dH)                          if k = 0
+   H   = sat16(H_old + dH)                  otherwise
+
+so ``H_b`` restarts from zero in every iteration, and ``H_b`` after the last
+residual output is the correction measured by this iteration. This makes an
+iteration independent of what the estimates memory held before, so neither
+power-up contents nor a core reset during an update can reach the taps.
+
+Memory schedule
+~~~~~~~~~~~~~~~
+
+The refbins memory holds ``X_b`` at address ``b`` and ``g_b`` at address
+``64 + b``. The estimates memory holds ``P_b`` at address ``b`` and ``H_b`` at
+address ``64 + b``. Port 0 of each is busy on every cycle of a frame and frames
+follow each other without a gap, so every access stream keeps one fixed offset
+(in cycles) from the FFT output in every frame:
+
+- estimates: reads on even cycles of the bin slot and writes on odd ones;
+  ``P_b`` and ``H_b`` share one read offset and one odd read-to-write latency;
+- refbins: the ``X_b`` stream and the ``g_b`` stream each keep their own
+  offset (``g_b`` lags by the reciprocal's latency); ``E_b`` and ``X_b`` are held
+  until ``g_b`` has been read.
+
+The SRAM wrappers assert (in simulation) that no port receives two requests in
+one cycle.
+
+Fit
+---
+
+The fit runs after the last residual output has been written back. For tap
+``t`` (0 to 7), with ``M[t][b]`` at matrix address ``64t + b`` as ``{Mq, Mi}``:
+
+.. code-block:: text
+
+   acc_t = sum over b = 0..63 of M[t][b] * H_b          (complex, exact, 40-bit)
+   dw_t  = (acc_t + 8192) >>> 14                         each component
+   w_t   = sat24(w_t + dw_t)                             tap accumulator
+   code  = sat8((w_t + 64) >>> 7)                        each component
+
+The tap accumulators ``w_t`` are registers, cleared by a core reset and by
+``CTRL.CLEAR_TAPS``. After the last tap, ``tap_weight`` takes the eight codes
+(tap ``t`` in bits ``16t + 15`` to ``16t``, Q above I) and ``tap_load`` is high
+for exactly the first cycle in which the new value is driven. Without
+saturation, accumulating ``dw`` gives the same taps as accumulating ``H``.
+
+Sequencer and clock gating
+--------------------------
+
+The sequencer runs one iteration through these phases:
+
+============ =====================================================
+phase        action
+============ =====================================================
+IDLE         waits for ``CTRL.START`` (or ``CTRL.RUN``)
+LOCK         waits for deskew lock
+CAPTURE      stores 1,024 samples per stream
+PROCESS      channelizer and bin update over ``2K`` outputs
+FIT          512 multiply-accumulates and rounding
+LOAD         drives ``tap_weight`` and ``tap_load``, sets ``DONE``
+============ =====================================================
+
+The channelizer, bin update and fit are behind clock gates (``sdlclkp``) that
+open a few cycles before their phase and close after it. The test enable of every
+gate is ``scan_en``.
+
+Iteration budget
+----------------
+
+Counted in core cycles after the last captured sample is written.
+
+======================================================= ====== ======
+phase                                                   P = 4  P = 3
+======================================================= ====== ======
+channelizer input, ``2 (17 - P) 64 x 2``                 3,328  3,584
+FFT and update latency, with the memory offsets           224    224
+fit, 512 multiply-accumulates and drain                   560    560
+rounding, load, gate wake-up                               40     40
+total                                                    4,152  4,408
+======================================================= ====== ======
+
+The bound is 5,400 cycles from the lane-pin arrival of the last captured sample
+to ``tap_load``, which also covers the lane latency (about 35 cycles). The model
+prints this budget for both values of ``P``.
+
+Clocks and resets
+-----------------
+
+============= =============== ============ ========================================
+clock         source          period (ns)  relation
+============= =============== ============ ========================================
+``core_clk``  west, chip PLL  12.195       main clock
+``axi_clk``   west, divider   24.39        synchronous to ``core_clk`` at 2:1, timed
+``lane_clk*`` south, PHY k    32.0         asynchronous to all others
+``scan_clk``  west            50.0         ``shift`` mode only
+============= =============== ============ ========================================
+
+Every reset is asynchronous, active low, and released through a two-stage reset
+synchronizer in its own domain. A reset of one domain does this:
+
+- ``core_rst_n``: clears the core, both sides of every elastic buffer, the tap
+  accumulators and ``tap_weight``. An AXI transfer caught by it is answered with
+  SLVERR.
+- ``axi_rst_n``: clears the AXI slave. Core registers keep their values. A write
+  that has reached the core is performed, and its response is dropped.
+- ``lane_rst_nK``: clears lane K's aligner and both sides of its elastic
+  buffer. The read side takes it through a ``core_clk`` synchronizer, for
+  assertion as well as release, so core logic never sees an asynchronous edge.
+  Deskew drops lock. A capture in progress is abandoned, a later phase is not.
+
+The requests between ``axi_clk`` and ``core_clk`` are timed 2:1 transfers with no
+synchronizers. The registers on both sides of that interface take a
+synchronously asserted reset, each side sees the other's reset state, and
+``axi_awready`` and ``axi_arready`` stay low while either domain is in reset.
+
+Test mode
+~~~~~~~~~
+
+In ``shift`` mode ``test_mode`` and ``scan_en`` are 1. A clock multiplexer at the
+root of every domain selects ``scan_clk``, every domain's internal reset comes
+straight from its reset port through a multiplexer after the synchronizer, and the
+synchronizer flops are left off the chains. Eight chains of about equal length
+are stitched by location. A chain that changes domain passes a lockup latch.
