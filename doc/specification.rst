@@ -72,8 +72,10 @@ Decode
 ~~~~~~
 
 Each symbol is decoded with the standard 8b/10b table (both disparity columns).
-A symbol that is in neither column is a code error. Running disparity is not
-checked. A word is stored as 18 bits: the 16-bit data, a marker flag (first
+A symbol is valid only when all ten bits equal one of the 268 codes (256 data and
+12 control characters) in either column. Any other symbol is a code error.
+Running disparity is not checked. Control characters other than K28.5 decode
+without an error and without the marker flag. A word is stored as 18 bits: the 16-bit data, a marker flag (first
 symbol is K28.5) and a code-error flag (either symbol invalid).
 
 Elastic buffer
@@ -216,7 +218,8 @@ is ``X = X18 >>> 2`` as 16-bit components, which cannot overflow.
 Bin update
 ----------
 
-Bins arrive in FFT output order. For each bin ``b`` the update keeps ``P_b``
+Bins arrive in FFT output order. Every memory address below uses the bin
+number ``b = bitrev6(m)``, not the position ``m``. For each bin ``b`` the update keeps ``P_b``
 (32-bit unsigned) and ``H_b`` (16-bit components, Q2.14) in the estimates memory
 and ``X_b`` and ``g_b`` in the refbins memory. ``MU_SHIFT``, ``P_SHIFT`` and
 ``EPS`` are registers.
@@ -288,7 +291,8 @@ The tap accumulators ``w_t`` are registers, cleared by a core reset and by
 ``CTRL.CLEAR_TAPS``. After the last tap, ``tap_weight`` takes the eight codes
 (tap ``t`` in bits ``16t + 15`` to ``16t``, Q above I) and ``tap_load`` is high
 for exactly the first cycle in which the new value is driven. Without
-saturation, accumulating ``dw`` gives the same taps as accumulating ``H``.
+saturation, accumulating ``dw`` gives the same taps as accumulating ``M H``.
+A code has seven fraction bits, so 128 stands for a tap of 1.0.
 
 Sequencer and clock gating
 --------------------------

@@ -1,0 +1,141 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, and who reported faults that they could show with a
+concrete case. A second review of the plan added cases R1 to R5. Every case
+below led to a change of the plan or the specification. The last column names
+the test or run that shows the fix. A row marked *open* has no such test or run
+yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - A lane 4 words behind its neighbour locks one frame apart, because the
+       release paired marker m+1 with marker m. Nothing re-armed deskew after a
+       lane reset or a lost alignment.
+     - serious
+     - Deskew arms only with four word-locked lanes, releases only when all four
+       markers arrive within 16 core cycles, checks that markers coincide every
+       25 words, and re-arms with a sticky lane error on a miss, a lane reset, a
+       loss of lock or a marker code error.
+     - bench runs ``latency`` (20 resets, 0 to 4 words of skew) and
+       ``marker_error``
+   * - D2
+     - The update's memory ports are booked every cycle with no gap between
+       frames, so the last bins of one frame collide with the first of the next.
+     - serious
+     - Every access stream keeps one fixed offset from the FFT output in every
+       frame, with estimates reads on even and writes on odd cycles. The SRAM
+       wrappers assert one request per port and cycle.
+     - bench run ``workload`` against the bit-exact model at the built
+       ``TAPS_PER_BRANCH`` and ``make bench-taps3`` at the other value, with the
+       port assertion live
+   * - D3
+     - With 4 words of skew, a write side that judges full from the late read
+       pointer refuses words while only 7 entries are in use.
+     - serious
+     - The write side never refuses a word. Overflow is judged on the read side
+       when the synchronized write pointer is more than 8 ahead.
+     - bench runs ``skew4`` (drifting phase, no lost word) and ``skew5``
+       (overflow flagged, then re-lock)
+   * - D4
+     - A reset of one domain alone leaves the buffer pointers out of step, so
+       the core reads stale entries.
+     - serious
+     - Either reset clears both sides of the buffer, asserted asynchronously and
+       released by each side's synchronizer. Deskew re-arms and a capture caught
+       by the reset is abandoned.
+     - bench runs ``reset_core``, ``reset_axi`` and ``reset_lane``
+   * - D5
+     - A shifted pattern through a reset synchronizer resets its domain during
+       scan shift.
+     - serious
+     - In ``test_mode`` each internal reset comes from its port through a
+       multiplexer after the synchronizer, and synchronizer flops stay off the
+       chains.
+     - *open*: scan shift simulation of every chain on the final netlist
+   * - D6
+     - An AXI reset edge close to a core edge lets the core capture a half
+       cleared request of the timed 2:1 interface.
+     - serious
+     - Both sides of that interface take a synchronously asserted reset, see each
+       other's reset state, hold the AXI ready outputs low, and answer a transfer
+       caught by a core reset with SLVERR.
+     - bench runs ``reset_axi`` and ``reset_core``
+   * - D7
+     - One west-fed core clock trunk through the macro row reaches about 4.0 ns
+       of insertion against the 3.5 ns cap.
+     - serious
+     - A root multiplexer at mid-height in the west channel, one trunk of
+       ``clkbuf_16`` stages in each band, and the clock gates as rib drivers.
+     - *open*: the clock report on the first tree
+   * - D8
+     - ``set_max_delay -datapath_only`` is not an OpenSTA option.
+     - minor
+     - ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``.
+     - ``signoff run --early`` in CI reads both modes' SDC
+   * - D9
+     - The macro row (4,475 to 4,510 um) is wider than the 46% strip at 4:1.
+     - minor
+     - The width comes from the measured area, the channels go toward 10 um, and
+       any utilization or area miss is listed with its figure.
+     - the floorplan check in CI and the first placement record in ``runs/``
+   * - D10
+     - A local ``axi_clk`` tree forces hold buffers on every 2:1 bit.
+     - minor
+     - The ``axi_clk`` tree is balanced to the core tree within 0.3 ns.
+     - *open*: the clock report and the hold-buffer count of the first tree
+   * - D11
+     - The lane-to-snapshot latency had no stated reference, so the 20-reset
+       test could not be judged.
+     - minor
+     - Latency counts from the release marker at the last lane's pins to the
+       first snapshot write, and one marker's words from all four lanes must
+       land in the same samples.
+     - bench run ``latency``
+   * - R1
+     - ``H_b`` integrated residual that the eight taps cannot cancel, grew to
+       saturation in about 60 iterations, and then corrupted good tap weights.
+     - serious
+     - ``H_b`` restarts from zero in every iteration. The fit adds its result to
+       eight 24-bit tap accumulators, which are rounded to the 8-bit codes.
+     - bench run ``workload`` (accumulated taps against the model over
+       back-to-back iterations)
+   * - R2
+     - A lane reset cleared core-side read registers asynchronously while the
+       deskew and the other lanes kept running.
+     - serious
+     - The read side takes the lane reset through a ``core_clk`` synchronizer
+       for assertion as well as release.
+     - bench run ``reset_lane``
+   * - R3
+     - Nothing initialized ``P_b`` and ``H_b`` in the estimates SRAM, so the
+       first taps after power-up were arbitrary.
+     - serious
+     - The first reference output of an iteration sets ``P_b`` from the bin's
+       power and the first residual output starts ``H_b`` from zero, so no
+       stored value reaches the taps.
+     - gate-level runs of the bench from random memory contents (``signoff``
+       gatesim)
+   * - R4
+     - A loss of deskew lock during capture left a gap in the snapshot, or a
+       stopped lane clock left the capture waiting forever.
+     - serious
+     - Overflow drops lock, and any loss of lock during capture abandons it with
+       ``ABANDONED`` and returns the sequencer to idle.
+     - bench runs ``skew5`` and ``marker_error``
+   * - R5
+     - A lane reset during processing abandoned an iteration that had already
+       updated half of the estimates.
+     - serious
+     - A lane reset abandons only a capture. After the last sample is stored the
+       iteration completes.
+     - bench run ``reset_lane``
