@@ -272,7 +272,11 @@ follow each other without a gap, so every access stream keeps one fixed offset
   until ``g_b`` has been read.
 
 The SRAM wrappers assert (in simulation) that no port receives two requests in
-one cycle.
+one cycle. A request presented in cycle ``t`` reaches the macro at the end of
+``t``, the macro drives its output after the falling edge, and the wrapper's read
+register holds the word from cycle ``t + 2``, so every read has a latency of two
+cycles. A write presented in cycle ``t`` is seen by a read presented in cycle
+``t + 1`` or later.
 
 Fit
 ---
