@@ -58,10 +58,21 @@ cycles later and is held until the master takes it. Only whole 32-bit words are
 addressed (``axi_awaddr[1:0]`` and ``axi_araddr[1:0]`` are ignored). ``axi_wstrb``
 selects the bytes written, in registers and in the matrix.
 
-``axi_awready`` and ``axi_arready`` are low while either ``axi_rst_n`` or
-``core_rst_n`` is asserted, and for the cycles that the synchronizers take after
-the later of the two releases. A transfer accepted before a core reset and not yet
-answered is answered with SLVERR, and does nothing.
+``axi_awready`` and ``axi_arready`` are low while ``axi_rst_n`` is asserted,
+from at most three core cycles after ``core_rst_n`` falls while it stays
+asserted, and for the cycles that the synchronizers take after the later of the
+two releases. A transfer accepted before a core reset and not yet answered is
+answered with SLVERR and ``rdata`` 0. The core reset reaches the AXI side through
+synchronizers, so the outcome near the reset edge is as follows:
+
+- a transfer whose answer left the core more than about three core cycles before
+  the reset is answered normally;
+- a transfer answered with SLVERR has changed no register, since the reset
+  clears them, but a matrix write that the macro had already taken stays
+  written.
+
+The core clock and the AXI clock must have aligned rising edges, as the
+integration notes state.
 
 Address map
 -----------
@@ -103,8 +114,8 @@ offset  name               access reset        fields
 0x24    ``EPS``            RW     0x100        [31:0]
 0x28    ``ITERATIONS``     RO     0            completed iterations
 0x2C    ``CAPTURE_TIME``   RO     0            ``TIME`` when reference sample 0 of the last capture was written
-0x30    ``TIME``           RO     0            core cycles since the core reset was released
-0x34    ``LAST_CYCLES``    RO     0            cycles from the last snapshot write to ``tap_load``, last iteration
+0x30    ``TIME``           RO     0            core cycles since the core reset was released (a fixed offset of a few cycles)
+0x34    ``LAST_CYCLES``    RO     0            cycles from the cycle of the last snapshot write to the cycle of ``tap_load``, last iteration
 0x40+4t ``TAP0..TAP7``     RO     0            [15:0] tap ``t`` code as driven on ``tap_weight``
 ======= ================== ====== ============ ==============================================
 
