@@ -58,7 +58,10 @@ Word alignment
 
 The aligner keeps the last two code groups as a 40-bit window, earlier group in
 the low half. It looks for the comma pattern ``0011111`` or ``1100000`` in bits
-``a`` to ``f`` of a symbol that starts at offset ``o`` (0 to 19) of the window.
+``a`` to ``f`` of a symbol that starts at offset ``o`` (1 to 20) of the window.
+Offset 0 is left out because a word found there lies wholly in the earlier group,
+and would reach the buffer one lane cycle later than the same word found at
+offset 20.
 
 - HUNT: at the first comma, the aligner takes its offset and starts counting
   words. Nothing is written to the elastic buffer.
@@ -90,8 +93,10 @@ and sits beside its lane.
 
 - The buffer is empty when the synchronized write pointer equals the read
   pointer. A read of an empty buffer never happens.
-- Overflow is judged on the read side: the synchronized write pointer is more
-  than 8 ahead of the read pointer (difference modulo 16 of 9 or more).
+- Overflow is judged on the read side: the synchronized write pointer is 8 or
+  more ahead of the read pointer (difference modulo 16). The synchronized
+  pointer can be one word late, so a seen fill of 8 already means that an
+  unread entry may have been written again.
 - The read pointer crosses back to the lane as a Gray code through a two-stage
   synchronizer. The write side uses it for the buffer-high warning: occupancy as
   seen from the write side of 7 or more sets the lane's ``BUFFER_HIGH`` status
@@ -111,7 +116,8 @@ Deskew runs in ``core_clk`` and controls the four read pointers.
    A lane with a marker at its head waits. When the first lane shows a marker,
    a window of 16 core cycles opens. If all four show a marker by its end, one
    release consumes the four markers on the same cycle and deskew is locked.
-   Otherwise every lane waiting at a marker drops it and the search continues.
+   Otherwise every lane waiting at a marker drops it, each lane that showed no
+   marker gets ``MARKER``, and the search continues.
 3. Locked: the four buffers are read in lockstep whenever all four are
    non-empty. Every 25th word must be a marker on all four lanes and no other
    word may be one.
@@ -129,6 +135,13 @@ lane reset, or loss of word lock         ``LINK``
 ======================================== ==================
 
 A code error in a payload word sets ``CODE`` but does not drop lock.
+
+The window of 16 core cycles (195 ns) accepts about 6 words of skew, which
+leaves 2 words of margin over the 4 that deskew must absorb. With more skew than
+the window accepts, no release happens and ``MARKER`` is set on every expired
+window. Skew alone cannot overflow a buffer, because deskew drops words while it
+searches. ``OVERFLOW`` flags a lane whose words arrive faster than the lockstep
+reads take them, which only a lane clock off its nominal rate can cause.
 
 The release path runs from the four registered head-is-marker flags through one
 AND gate to the four read-pointer enables in one core cycle.
