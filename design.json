@@ -103,7 +103,34 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "hebe_tb",
+    "files": [
+      "tb/axi_lite_master.sv",
+      "tb/lane_transmitter.sv",
+      "tb/hebe_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 10,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency +seed=1",
+      "+test=latency +seed=2",
+      "+test=skew4 +seed=1",
+      "+test=skew5",
+      "+test=reset_core +seed=1",
+      "+test=reset_core +seed=5",
+      "+test=reset_axi +seed=1",
+      "+test=reset_lane +seed=1",
+      "+test=reset_lane +seed=2",
+      "+test=marker_error +seed=1",
+      "+test=axi"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/hebe_model.py",
   "macros": [
