@@ -119,7 +119,6 @@
     "plusargs": [
       "+test=workload",
       "+test=latency +seed=1",
-      "+test=latency +seed=2",
       "+test=skew4 +seed=1",
       "+test=skew5",
       "+test=reset_core +seed=1",
@@ -128,7 +127,8 @@
       "+test=reset_lane +seed=1",
       "+test=reset_lane +seed=2",
       "+test=marker_error +seed=1",
-      "+test=axi"
+      "+test=axi",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/specification.rst",

@@ -94,6 +94,9 @@ A write to a read-only memory is answered with SLVERR and changes nothing. A
 write to a read-only register is answered OKAY and changes nothing. Unused
 register addresses read 0.
 
+The estimates memory holds ``P_b`` (32-bit unsigned) at word ``b`` and
+``H_b`` as ``{H.q, H.i}`` (16 bits each) at word ``64 + b``. The bank words are
+``{Q, I}``, each sign-extended to 16 bits. The matrix words are ``{M.q, M.i}``.
 The refbins memory is internal only.
 
 Registers

@@ -68,7 +68,10 @@ offset 20.
 - CHECK: 25 words later there must be a comma at the same offset. If there is,
   the lane has word lock. If not, the aligner goes back to HUNT.
 - LOCK: every word at the held offset is decoded and written to the elastic
-  buffer. A comma must appear at the held offset every 25 words. Two missed
+  buffer. A lane that sends a valid stream reaches LOCK within two frames
+  (1.6 us) of its reset being released. The reset synchronizer before the
+  aligner and the synchronizer that carries word lock into ``STATUS`` add a few
+  cycles of their clocks on top. A comma must appear at the held offset every 25 words. Two missed
   commas in a row drop word lock and return the aligner to HUNT.
 
 Decode
@@ -135,6 +138,11 @@ lane reset, or loss of word lock         ``LINK``
 ======================================== ==================
 
 A code error in a payload word sets ``CODE`` but does not drop lock.
+
+The first window after deskew arms can expire normally, because a lane whose
+marker went by while deskew was disarmed shows its next marker a frame later.
+``MARKER`` can therefore be set during lock-up and after a lane reset, and
+firmware clears ``LANE_ERROR`` once deskew reports lock.
 
 The window of 16 core cycles (195 ns) accepts about 6 words of skew, which
 leaves 2 words of margin over the 4 that deskew must absorb. With more skew than
@@ -382,6 +390,11 @@ synchronously asserted reset, each side sees the other's reset state, and
 
 Test mode
 ~~~~~~~~~
+
+With ``test_mode`` at 1 every domain runs on ``scan_clk``, so the AXI and core
+sides of the 2:1 interface run 1:1 on one clock, which the handshake allows. Each
+domain's internal reset then follows its reset port within the same
+``scan_clk`` cycle, with no synchronizer delay.
 
 In ``shift`` mode ``test_mode`` and ``scan_en`` are 1. A clock multiplexer at the
 root of every domain selects ``scan_clk``, every domain's internal reset comes

@@ -26,6 +26,9 @@ CHANNEL = {
     5: 0.05j,
 }
 SETTINGS = model.Settings(mu_shift=6, p_shift=1, eps=0x1000)
+# MU_SHIFT 4 acts as 5. With P_SHIFT 0 and EPS 1 the bin power enters the gain unsmoothed and
+# without a floor, so an error in its low bits reaches P_b and the taps.
+SETTINGS_LOW = model.Settings(mu_shift=4, p_shift=0, eps=1)
 IN_CHANNEL = 14                        # bins with |b| <= 14 carry the reference
 RIDGE = 0.1
 STEP = 0.25
@@ -67,6 +70,23 @@ def residual_stream(reference, noise):
 
 def signed_bin(b):
     return b if b < 32 else b - 64
+
+
+# Payload symbols for the code-error sweep, in line order (a first). None contains a comma.
+INVALID_SYMBOLS = [
+    "0110000100",                      # 6b of two ones, then the positive column
+    "0001010100",
+    "1010000100",
+    "1110101011",                      # 6b of four ones, then the negative column
+    "0001111011",                      # D.7 6b, then the wrong column
+    "1110000100",
+    "1010010111",                      # alternate 4b after a 6b that takes the primary
+    "1010100000",                      # 4b that is no code
+    "1111001010",                      # 6b that is no code
+    "0011110000",                      # K28 6b, then no code
+    "0000000000",
+    "1111111111",
+]
 
 
 # FIT MATRIX
@@ -165,8 +185,8 @@ def write_readme(summary):
 
 # CASE CHECKS
 
-def run_rotations(samples, matrix, taps):
-    results = [model.iteration(samples, matrix, SETTINGS, taps, rotation) for rotation in range(32)]
+def run_rotations(samples, matrix, taps, settings):
+    results = [model.iteration(samples, matrix, settings, taps, rotation) for rotation in range(32)]
     increments = [result.increments for result in results]
     magnitude = [max(abs(part) for pair in dw for part in pair) for dw in increments]
     figures = {
@@ -181,7 +201,22 @@ def run_rotations(samples, matrix, taps):
         "h_sat": sum(result.update.estimate_saturations for result in results),
         "sat_bins": sorted(set().union(*(result.update.saturated_bins for result in results))),
     }
-    return increments, figures
+    return increments, figures, [result.power for result in results]
+
+
+def write_increments(name, increments):
+    write_lines(name, [
+        f"{(model.to_unsigned(d_q, 32) << 32) | model.to_unsigned(d_i, 32):016x}"
+        for dw in increments for d_i, d_q in dw])
+
+
+def invalid_symbols():
+    codes = []
+    for symbol in INVALID_SYMBOLS:
+        assert model.decode_symbol(model.code_to_int(symbol))[2], f"{symbol} decodes"
+        assert not any(symbol[i:i + 7] in ("0011111", "1100000") for i in range(4)), f"{symbol} holds a comma"
+        codes.append(model.code_to_int(symbol))
+    return codes
 
 
 def main():
@@ -208,10 +243,8 @@ def main():
     rule = "=== ======== ======== ====== ====== ===== ====== ====="
     summary = [rule, "P   distinct non-zero dw low dw top sat18 dH sat H sat", rule]
     for taps in (4, 3):
-        increments, figures = run_rotations(samples, matrix, taps)
-        write_lines(f"expected_dw_p{taps}.hex", [
-            f"{(model.to_unsigned(d_q, 32) << 32) | model.to_unsigned(d_i, 32):016x}"
-            for dw in increments for d_i, d_q in dw])
+        increments, figures, _ = run_rotations(samples, matrix, taps, SETTINGS)
+        write_increments(f"expected_dw_p{taps}.hex", increments)
         write_lines(f"expected_taps_p{taps}.hex", [
             f"{model.tap_weight(model.accumulate([(0, 0)] * model.TAPS, dw)[1]):032x}"
             for dw in increments])
@@ -234,6 +267,21 @@ def main():
         "count events in the FFT twiddles and in the bin update.",
     ]
     write_readme(summary)
+
+    # LOW POWER FLOOR
+    write_lines("settings_low.hex", [f"{value:08x}" for value in
+                                     (SETTINGS_LOW.mu_shift, SETTINGS_LOW.p_shift, SETTINGS_LOW.eps)])
+    for taps in (4, 3):
+        increments, figures, powers = run_rotations(samples, matrix, taps, SETTINGS_LOW)
+        write_increments(f"expected_dw_low_p{taps}.hex", increments)
+        write_lines(f"expected_power_low_p{taps}.hex", [f"{power:08x}" for row in powers for power in row])
+        print(f"P = {taps}, low settings: {figures}")
+        if figures["distinct"] != 32 or figures["sat18"]:
+            failures.append(f"P = {taps}, low settings: rotations not distinct, or sat18 fired")
+        if figures["dh_sat"] or figures["h_sat"]:
+            failures.append(f"P = {taps}, low settings: dH or H saturates")
+
+    write_lines("invalid_symbols.hex", [f"{code:03x}" for code in invalid_symbols()])
 
     for failure in failures:
         print(f"FAIL  {failure}")

@@ -56,6 +56,11 @@ module axi_lite_master #(
 
   // ADDRESS PHASES
 
+  task automatic present_read(input logic [15:0] address);
+    axi_araddr = address;
+    axi_arvalid = 1'b1;
+  endtask
+
   task automatic write_request(input logic [15:0] address, input logic [31:0] data,
                                input logic [3:0] strobe, output int status);
     bit address_open;

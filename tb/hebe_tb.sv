@@ -31,6 +31,7 @@ module hebe_tb;
   localparam logic [31:0] DONE = 32'h1;
   localparam logic [31:0] ABANDONED = 32'h2;
   localparam logic [31:0] LANE = 32'h4;
+  localparam int MARKER_ERROR = 0;
   localparam int CODE_ERROR = 1;
   localparam int OVERFLOW_ERROR = 2;
   localparam int LINK_ERROR = 3;
@@ -41,6 +42,7 @@ module hebe_tb;
 
   localparam int FRAME_WORDS = 25;
   localparam int PHASE_PROCESS = 3;
+  localparam longint LOCK_MARGIN_PS = 600000;  // synchronizers and one register read
 
   // CLOCKS AND RESETS
 
@@ -57,6 +59,11 @@ module hebe_tb;
   logic [3:0]  lane_rst_n = 4'b0;
   logic [3:0]  lane_clk;
   logic [19:0] lane_data [4];
+  logic        test_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic        bus_clk;                         // the clock that the AXI slave runs on
+
+  assign bus_clk = test_mode ? scan_clk : axi_clk;
 
   // $realtime is copied to a variable first because Verilator scales it wrongly inside a
   // wider expression.
@@ -155,19 +162,20 @@ module hebe_tb;
     .lane_data2  (lane_data[2]),
     .lane_data3  (lane_data[3]),
     .scan_clk    (scan_clk),
-    .scan_en     (1'b0),
-    .test_mode   (1'b0),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
     .scan_in     (8'h00),
     .scan_out    (scan_out)
   );
 
   lane_transmitter transmitter (
+    .scan_clk  (scan_clk),
     .lane_clk  (lane_clk),
     .lane_data (lane_data)
   );
 
   axi_lite_master axi (
-    .axi_clk     (axi_clk),
+    .axi_clk     (bus_clk),
     .axi_rst_n   (axi_rst_n),
     .axi_awaddr  (axi_awaddr),
     .axi_awvalid (axi_awvalid),
@@ -234,6 +242,14 @@ module hebe_tb;
   logic [63:0] increments_p4 [256];
   logic [63:0] increments_p3 [256];
   logic [63:0] increments [256];
+  logic [31:0] settings_low [3];
+  logic [63:0] increments_low_p4 [256];
+  logic [63:0] increments_low_p3 [256];
+  logic [63:0] increments_low [256];
+  logic [31:0] power_low_p4 [2048];
+  logic [31:0] power_low_p3 [2048];
+  logic [31:0] power_low [2048];
+  logic [9:0]  invalid_symbols [12];
   int          taps_per_branch = 0;
 
   task automatic load_cases();
@@ -241,16 +257,35 @@ module hebe_tb;
       matrix[index] = 32'hDEAD_BEEF;
     for (int index = 0; index < 3; index++)
       settings[index] = 32'hDEAD_BEEF;
+    for (int index = 0; index < 3; index++)
+      settings_low[index] = 32'hDEAD_BEEF;
     for (int index = 0; index < 256; index++) begin
       increments_p4[index] = 64'hDEAD_BEEF_DEAD_BEEF;
       increments_p3[index] = 64'hDEAD_BEEF_DEAD_BEEF;
+      increments_low_p4[index] = 64'hDEAD_BEEF_DEAD_BEEF;
+      increments_low_p3[index] = 64'hDEAD_BEEF_DEAD_BEEF;
     end
+    for (int index = 0; index < 2048; index++) begin
+      power_low_p4[index] = 32'hDEAD_BEEF;
+      power_low_p3[index] = 32'hDEAD_BEEF;
+    end
+    for (int index = 0; index < 12; index++)
+      invalid_symbols[index] = 10'h2AA;
     $readmemh("tests/cases/matrix.hex", matrix);
     $readmemh("tests/cases/settings.hex", settings);
     $readmemh("tests/cases/expected_dw_p4.hex", increments_p4);
     $readmemh("tests/cases/expected_dw_p3.hex", increments_p3);
+    $readmemh("tests/cases/settings_low.hex", settings_low);
+    $readmemh("tests/cases/expected_dw_low_p4.hex", increments_low_p4);
+    $readmemh("tests/cases/expected_dw_low_p3.hex", increments_low_p3);
+    $readmemh("tests/cases/expected_power_low_p4.hex", power_low_p4);
+    $readmemh("tests/cases/expected_power_low_p3.hex", power_low_p3);
+    $readmemh("tests/cases/invalid_symbols.hex", invalid_symbols);
     if (matrix[511] === 32'hDEAD_BEEF || settings[2] === 32'hDEAD_BEEF ||
         increments_p4[255] === 64'hDEAD_BEEF_DEAD_BEEF || increments_p3[255] === 64'hDEAD_BEEF_DEAD_BEEF ||
+        settings_low[2] === 32'hDEAD_BEEF || increments_low_p4[255] === 64'hDEAD_BEEF_DEAD_BEEF ||
+        increments_low_p3[255] === 64'hDEAD_BEEF_DEAD_BEEF || power_low_p4[2047] === 32'hDEAD_BEEF ||
+        power_low_p3[2047] === 32'hDEAD_BEEF || invalid_symbols[11] === 10'h2AA ||
         !transmitter.table_loaded) begin
       fail("a case file in tests/cases is missing or short");
       finish_bench();
@@ -331,7 +366,7 @@ module hebe_tb;
   logic        previous_axi_rst_n = 1'b0;
 
   // The slave may take two AXI cycles to see an asynchronous reset of the other domain.
-  always @(posedge axi_clk) begin
+  always @(posedge bus_clk) begin
     #0.5;
     if (monitors_on) begin
       if ((!axi_rst_n || !core_rst_n) && reset_cycles >= 2 && (axi_awready || axi_arready))
@@ -438,6 +473,30 @@ module hebe_tb;
 
   task automatic wait_locked();
     wait_status(LOCKED, LOCKED, 40.0, "deskew lock");
+  endtask
+
+  // Every lane must have word lock two lane frames after its reset is released. The margin
+  // covers the reset synchronizer, the STATUS synchronizer and the read itself.
+  longint largest_lock_ps = 0;
+
+  task automatic expect_word_lock(input longint release_ps);
+    logic [31:0] status;
+    longint limit_ps;
+    status = '0;
+    limit_ps = release_ps + 2 * FRAME_WORDS * transmitter.period_ps + LOCK_MARGIN_PS;
+    forever begin
+      if (now_ps() > limit_ps) begin
+        fail($sformatf("word lock not reached %0.3f us after the lane reset (STATUS 0x%08h)",
+                       (now_ps() - release_ps) / 1.0e6, status));
+        return;
+      end
+      read_word(STATUS_ADDRESS, status);
+      if (status[7:4] == 4'hF) begin
+        if (now_ps() - release_ps > largest_lock_ps)
+          largest_lock_ps = now_ps() - release_ps;
+        return;
+      end
+    end
   endtask
 
   task automatic wait_idle(input real timeout_us);
@@ -609,6 +668,7 @@ module hebe_tb;
     lane_rst_n[lane] = 1'b0;
     #(hold_ns);
     lane_rst_n[lane] = 1'b1;
+    expect_word_lock(now_ps());
   endtask
 
   // Lanes are released before the core, so that no lane reset is pending when the core starts.
@@ -616,6 +676,8 @@ module hebe_tb;
     random_arrangement(largest_words);
     power_on_arranged();
   endtask
+
+  longint lanes_released_ps = 0;
 
   task automatic power_on_arranged();
     core_rst_n = 1'b0;
@@ -630,6 +692,7 @@ module hebe_tb;
       #(random_below(40000) / 1000.0);
       lane_rst_n[lane] = 1'b1;
     end
+    lanes_released_ps = now_ps();
     #(random_below(30000) / 1000.0);
     axi_rst_n = 1'b1;
     #100.0;
@@ -646,8 +709,12 @@ module hebe_tb;
       fail($sformatf("CONFIG 0x%08h: expected 8 taps and 64 subbands", config_word));
     if (taps_per_branch == 4) begin
       increments = increments_p4;
+      increments_low = increments_low_p4;
+      power_low = power_low_p4;
     end else if (taps_per_branch == 3) begin
       increments = increments_p3;
+      increments_low = increments_low_p3;
+      power_low = power_low_p3;
     end else begin
       fail($sformatf("CONFIG gives TAPS_PER_BRANCH %0d", taps_per_branch));
       finish_bench();
@@ -668,6 +735,7 @@ module hebe_tb;
 
   task automatic setup(input int largest_words, input bit with_matrix);
     power_on(largest_words);
+    expect_word_lock(lanes_released_ps);
     read_configuration();
     write_settings();
     if (with_matrix)
@@ -854,8 +922,10 @@ module hebe_tb;
     real smallest_ns;
     real largest_ns;
     int lane;
+    longint release_ps;
 
     power_on(4);
+    expect_word_lock(lanes_released_ps);
     read_configuration();
 
     for (int round = 0; round < 20; round++) begin
@@ -870,8 +940,10 @@ module hebe_tb;
           lane_rst_n[random_below(4)] = 1'b1;
         end
         lane_rst_n = 4'hF;
+        release_ps = now_ps();
         #(random_below(30000) / 1000.0);
         release_core_reset();
+        expect_word_lock(release_ps);
       end
       known_capture_time = 0;
 
@@ -905,7 +977,24 @@ module hebe_tb;
         largest_ns = latency_ns[round];
     end
     note($sformatf("latency from %0.3f to %0.3f ns", smallest_ns, largest_ns));
+    note($sformatf("word lock at most %0.3f us after a lane reset", largest_lock_ps / 1.0e6));
     $display("FIGURE latency_spread_ns %0.3f", largest_ns - smallest_ns);
+  endtask
+
+  task automatic watch_lock(input real duration_us, output bit dropped, output bit locked);
+    logic [31:0] status;
+    longint limit_ps;
+    dropped = 1'b0;
+    locked = 1'b0;
+    limit_ps = now_ps() + longint'(duration_us * 1.0e6);
+    while (now_ps() < limit_ps) begin
+      read_word(STATUS_ADDRESS, status);
+      if (status[8])
+        locked = 1'b1;
+      else
+        dropped = 1'b1;
+      pause_us(0.15);
+    end
   endtask
 
   // SKEW
@@ -914,6 +1003,8 @@ module hebe_tb;
     longint frame;
     int loads;
     int late;
+    bit dropped;
+    bit locked;
 
     transmitter.set_period(32016);
     random_arrangement(4);
@@ -921,6 +1012,7 @@ module hebe_tb;
     skew_words[late] = 4;
     skew_words[(late + 1) % 4] = 0;
     power_on_arranged();
+    expect_word_lock(lanes_released_ps);
     read_configuration();
     write_settings();
     load_matrix();
@@ -935,6 +1027,27 @@ module hebe_tb;
     check_snapshot(frame, 0, 256, 4);
     expect_word(LANE_ERROR_ADDRESS, 0, 32'hFFFF, "LANE_ERROR");
     expect_word(IRQ_STATUS_ADDRESS, 0, ABANDONED | LANE, "IRQ_STATUS");
+
+    // A lane reset empties the late lane, so it comes back 8 words late without an overflow.
+    // Windows opened by either side then expire, which marks every lane.
+    note($sformatf("lane %0d reset and moved to 8 words of skew", late));
+    transmitter.delay(late, 4 * transmitter.period_ps);
+    pulse_lane_reset(late, 150.0);
+    watch_lock(6.0, dropped, locked);
+    if (locked)
+      fail("deskew locked at 8 words of skew");
+    expect_word(LANE_ERROR_ADDRESS, 32'h1111 | lane_bit(late, LINK_ERROR), 32'hFFFF,
+                "LANE_ERROR at 8 words of skew");
+
+    for (int lane = 0; lane < 4; lane++)
+      if (lane != late)
+        transmitter.delay(lane, 4 * transmitter.period_ps);
+    pause_us(1.0);
+    wait_locked();
+    clear_flags();
+    pause_us(4.0);
+    expect_word(STATUS_ADDRESS, LOCKED, LOCKED, "STATUS after the skew was reduced to 4 words");
+    expect_word(LANE_ERROR_ADDRESS, 0, 32'hFFFF, "LANE_ERROR after re-lock");
     print_iteration_figure();
   endtask
 
@@ -948,6 +1061,7 @@ module hebe_tb;
     skew_words = '{0, 1, 2, 4};
     skew_phase_ps = '{0, 4000, 8000, 24000};
     power_on_arranged();
+    expect_word_lock(lanes_released_ps);
     read_configuration();
     wait_locked();
     clear_flags();
@@ -963,6 +1077,8 @@ module hebe_tb;
       fail("no OVERFLOW on lane 0 at 9 words of skew");
     if (data[4 * 3 + OVERFLOW_ERROR])
       fail("OVERFLOW on the late lane");
+    if (!data[4 * 3 + MARKER_ERROR])
+      fail("no MARKER on the late lane at 9 words of skew");
     expect_word(IRQ_STATUS_ADDRESS, LANE, LANE, "IRQ_STATUS.LANE");
     expect_word(STATUS_ADDRESS, 0, LOCKED, "STATUS locked at 9 words of skew");
 
@@ -1043,6 +1159,36 @@ module hebe_tb;
       fail($sformatf("ID read across a core reset returns 0x%08h", data));
   endtask
 
+  // A response that the slave already presents was given before the reset, so it must be
+  // kept until the master takes it.
+  task automatic pending_response_across_core_reset(input bit is_write);
+    int status;
+    int response;
+    logic [31:0] data;
+    if (is_write) begin
+      axi.write_request(16'h0124, 32'h1, 4'hF, status);
+      axi.wait_write_response_pending(status);
+    end else begin
+      axi.read_request(16'h0100, status);
+      axi.wait_read_response_pending(status);
+    end
+    expect_response(status, OKAY, "pending DECERR response");
+    axi.step();
+    assert_core_reset();
+    #(300.0 + random_below(200000) / 1000.0);
+    release_core_reset();
+    pause_us(0.3);
+    if (is_write) begin
+      axi.write_response(response);
+      expect_response(response, DECERR, "write response held across a core reset");
+    end else begin
+      axi.read_response(data, response);
+      expect_response(response, DECERR, "read response held across a core reset");
+      if (data != 0)
+        fail($sformatf("rdata 0x%08h of a DECERR read held across a core reset", data));
+    end
+  endtask
+
   task automatic run_reset_core();
     longint frame;
 
@@ -1071,6 +1217,12 @@ module hebe_tb;
     wait_phase_at_least(PHASE_PROCESS, 40.0);
     pause_us(random_below(30));
     core_reset_with_write(EPS_ADDRESS, 32'h1234, random_below(75000), 1'b0);
+    check_cleared_core();
+    write_settings();
+
+    note("core reset with a DECERR response pending on each channel");
+    pending_response_across_core_reset(1'b1);
+    pending_response_across_core_reset(1'b0);
     check_cleared_core();
     write_settings();
 
@@ -1137,6 +1289,7 @@ module hebe_tb;
     int status;
     int response;
     logic [31:0] data;
+    longint release_ps;
 
     setup(3, 1'b1);
     for (int index = 0; index < 4; index++)
@@ -1162,11 +1315,11 @@ module hebe_tb;
       expect_response(response, OKAY, "read across a lane reset");
       #(200.0 + random_below(400000) / 1000.0);
       lane_rst_n[lane] = 1'b1;
-      axi.step();
-      read_word(STATUS_ADDRESS, data);
+      release_ps = now_ps();
+      expect_word(LANE_ERROR_ADDRESS, lane_bit(lane, LINK_ERROR), 32'hFFFF, "LANE_ERROR after a lane reset");
+      expect_word_lock(release_ps);
       wait_idle(10.0);
       expect_word(IRQ_STATUS_ADDRESS, ABANDONED | LANE, 32'h7, "IRQ_STATUS after a lane reset in capture");
-      expect_word(LANE_ERROR_ADDRESS, lane_bit(lane, LINK_ERROR), 32'hFFFF, "LANE_ERROR after a lane reset");
       wait_locked();
       clear_flags();
     end
@@ -1192,17 +1345,29 @@ module hebe_tb;
 
   // CODE ERRORS
 
-  task automatic watch_lock(input real duration_us, output bit dropped);
-    logic [31:0] status;
-    longint limit_ps;
-    dropped = 1'b0;
-    limit_ps = now_ps() + longint'(duration_us * 1.0e6);
-    while (now_ps() < limit_ps) begin
-      read_word(STATUS_ADDRESS, status);
-      if (!status[8])
-        dropped = 1'b1;
-      pause_us(0.15);
+  // Sends one invalid symbol on all four lanes, in the low or high half of a payload word.
+  // Each lane must flag CODE and nothing else, and keep deskew lock.
+  task automatic inject_symbol(input logic [9:0] symbol, input bit high);
+    logic [31:0] data;
+    string half;
+    half = high ? "high" : "low";
+    for (int lane = 0; lane < 4; lane++)
+      transmitter.replace(lane, transmitter.next_word[lane] + 2 + lane, symbol, high);
+    for (int lane = 0; lane < 4; lane++) begin
+      while (transmitter.replaced_word[lane] < 0 ||
+             transmitter.last_arrived(lane) < transmitter.replaced_word[lane])
+        pause_us(0.1);
     end
+    pause_us(0.5);
+
+    read_word(LANE_ERROR_ADDRESS, data);
+    if (data[15:0] !== 16'h2222)
+      fail($sformatf("LANE_ERROR 0x%04h after symbol 0x%03h in the %s half, expected CODE on every lane",
+                     data[15:0], symbol, half));
+    read_word(STATUS_ADDRESS, data);
+    if (data[8:4] !== 5'h1F)
+      fail($sformatf("STATUS 0x%08h after symbol 0x%03h: lock lost on a payload code error", data, symbol));
+    write_word(LANE_ERROR_ADDRESS, 32'hFFFF);
   endtask
 
   task automatic run_marker_error();
@@ -1210,6 +1375,7 @@ module hebe_tb;
     longint word;
     int lane;
     bit dropped;
+    bit locked;
     logic [31:0] data;
 
     setup(3, 1'b1);
@@ -1220,12 +1386,16 @@ module hebe_tb;
     if (word % FRAME_WORDS == 0)
       word++;
     transmitter.corrupt(lane, word);
-    watch_lock(3.0, dropped);
+    watch_lock(3.0, dropped, locked);
     if (dropped)
       fail("deskew lock dropped on a payload code error");
     expect_word(LANE_ERROR_ADDRESS, lane_bit(lane, CODE_ERROR), 32'hFFFF, "LANE_ERROR after a payload code error");
     expect_word(IRQ_STATUS_ADDRESS, LANE, 32'h7, "IRQ_STATUS after a payload code error");
     clear_flags();
+
+    note("invalid symbols in payload words of every lane");
+    for (int index = 0; index < 24; index++)
+      inject_symbol(invalid_symbols[index / 2], index % 2);
 
     lane = random_below(4);
     note($sformatf("code error in a marker word of lane %0d during capture", lane));
@@ -1235,7 +1405,7 @@ module hebe_tb;
     transmitter.corrupt(lane, word);
     while (transmitter.last_arrived(lane) < word - 2)
       pause_us(0.2);
-    watch_lock(2.0, dropped);
+    watch_lock(2.0, dropped, locked);
     if (!dropped)
       fail("deskew lock held through a marker code error");
     wait_idle(10.0);
@@ -1277,14 +1447,16 @@ module hebe_tb;
 
     power_on(2);
 
+    // The flags are read before the lanes lock, because the first deskew search may set MARKER.
     note("reset values");
+    expect_word(IRQ_STATUS_ADDRESS, 0, 32'hFFFF_FFFF, "IRQ_STATUS");
+    expect_word(LANE_ERROR_ADDRESS, 0, 32'hFFFF_FFFF, "LANE_ERROR");
+    expect_word_lock(lanes_released_ps);
     expect_word(ID_ADDRESS, 32'h4845_4245, 32'hFFFF_FFFF, "ID");
     read_configuration();
     expect_word(CTRL_ADDRESS, 0, 32'hFFFF_FFFF, "CTRL");
     expect_word(STATUS_ADDRESS, 0, 32'hF, "STATUS");
-    expect_word(IRQ_STATUS_ADDRESS, 0, 32'hFFFF_FFFF, "IRQ_STATUS");
     expect_word(IRQ_ENABLE_ADDRESS, 0, 32'hFFFF_FFFF, "IRQ_ENABLE");
-    expect_word(LANE_ERROR_ADDRESS, 0, 32'hFFFF_FFFF, "LANE_ERROR");
     expect_word(MU_SHIFT_ADDRESS, 8, 32'hFFFF_FFFF, "MU_SHIFT");
     expect_word(P_SHIFT_ADDRESS, 2, 32'hFFFF_FFFF, "P_SHIFT");
     expect_word(EPS_ADDRESS, 32'h100, 32'hFFFF_FFFF, "EPS");
@@ -1392,7 +1564,11 @@ module hebe_tb;
     clear_flags();
     write_word(IRQ_ENABLE_ADDRESS, LANE);
     pulse_lane_reset(2, 150.0);
-    pause_us(0.5);
+    wait_locked();
+
+    // The search after the reset can set MARKER on lanes whose marker passed before the
+    // window opened. Those bits are cleared so that only LINK is left.
+    write_word(LANE_ERROR_ADDRESS, 32'h1111);
     expect_word(LANE_ERROR_ADDRESS, lane_bit(2, LINK_ERROR), 32'hFFFF, "LANE_ERROR after a lane 2 reset");
     expect_word(IRQ_STATUS_ADDRESS, LANE, 32'h7, "IRQ_STATUS.LANE");
     if (!irq)
@@ -1444,7 +1620,111 @@ module hebe_tb;
     write_word(CTRL_ADDRESS, START | CLEAR_TAPS);
     wait_capture(frame, 40.0, 1.0);
     expect_iteration(frame, loads);
+
+    // P_SHIFT 0 leaves P_b equal to the power of the last reference output, so the
+    // estimates memory shows it exactly.
+    note("low power floor: EPS 1, P_SHIFT 0");
+    wait_idle(5.0);
+    write_word(MU_SHIFT_ADDRESS, settings_low[0]);
+    write_word(P_SHIFT_ADDRESS, settings_low[1]);
+    write_word(EPS_ADDRESS, settings_low[2]);
+    write_word(CTRL_ADDRESS, CLEAR_TAPS);
+    clear_weights();
+    increments = increments_low;
+    run_iteration(frame);
+    wait_idle(5.0);
+    for (int bin = 0; bin < 64; bin++)
+      expect_word(ESTIMATES_ADDRESS + 16'(4 * bin), power_low[64 * (frame % 32) + bin], 32'hFFFF_FFFF,
+                  $sformatf("P_b of bin %0d at rotation %0d", bin, frame % 32));
     print_iteration_figure();
+  endtask
+
+  // TEST MODE
+
+  // Presents a read, asserts one reset in the same scan_clk cycle and expects both address
+  // ready outputs low from the next edge on. The reset bypass must leave no synchronizer delay.
+  task automatic reset_in_test_mode(input bit core);
+    logic [31:0] data;
+    int response;
+    @(posedge scan_clk);
+    #1.0;
+    axi.present_read(ID_ADDRESS);
+    #20.0;
+    if (core)
+      core_rst_n = 1'b0;
+    else
+      axi_rst_n = 1'b0;
+    for (int cycle = 0; cycle < 4; cycle++) begin
+      @(posedge scan_clk);
+      #1.0;
+      if (axi_arready || axi_awready)
+        fail($sformatf("address ready high %0d cycles into a %s reset in test mode", cycle + 1,
+                       core ? "core" : "AXI"));
+    end
+    axi.cancel();
+    #20.0;
+    core_rst_n = 1'b1;
+    axi_rst_n = 1'b1;
+    if (core)
+      clear_weights();
+
+    access(1'b0, ID_ADDRESS, '0, '0, data, response);
+    expect_response(response, OKAY, "first read after a reset in test mode");
+    if (data !== 32'h4845_4245)
+      fail($sformatf("ID reads 0x%08h after a reset in test mode", data));
+  endtask
+
+  // Every clock domain runs on scan_clk, so the lanes send one group per scan_clk edge and
+  // the AXI side shares the core clock.
+  task automatic run_test_mode();
+    longint release_ps;
+
+    test_mode = 1'b1;
+    scan_en = 1'b0;
+    transmitter.follow_scan_clock = 1'b1;
+    transmitter.set_period(50000);
+    core_rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    lane_rst_n = 4'b0;
+    #1.0;
+    load_cases();
+    for (int lane = 0; lane < 4; lane++)
+      transmitter.set_offset(lane, random_below(20));
+    #500.0;
+    for (int lane = 0; lane < 4; lane++) begin
+      #(random_below(60000) / 1000.0);
+      lane_rst_n[lane] = 1'b1;
+    end
+    release_ps = now_ps();
+    #(random_below(50000) / 1000.0);
+    axi_rst_n = 1'b1;
+    #(random_below(50000) / 1000.0);
+    core_rst_n = 1'b1;
+
+    read_configuration();
+    expect_word_lock(release_ps);
+    wait_locked();
+
+    note("registers over AXI on scan_clk");
+    write_word(MU_SHIFT_ADDRESS, 32'h15);
+    write_word(EPS_ADDRESS, 32'hC0DE_0042);
+    write_word(IRQ_ENABLE_ADDRESS, 32'h5);
+    expect_word(MU_SHIFT_ADDRESS, 32'h15, 32'hFFFF_FFFF, "MU_SHIFT in test mode");
+    expect_word(EPS_ADDRESS, 32'hC0DE_0042, 32'hFFFF_FFFF, "EPS in test mode");
+    expect_word(IRQ_ENABLE_ADDRESS, 32'h5, 32'hFFFF_FFFF, "IRQ_ENABLE in test mode");
+    write_word(MATRIX_ADDRESS + 16'h0020, 32'h1357_9BDF);
+    expect_word(MATRIX_ADDRESS + 16'h0020, 32'h1357_9BDF, 32'hFFFF_FFFF, "matrix word in test mode");
+
+    note("AXI reset in test mode");
+    reset_in_test_mode(1'b0);
+    expect_word(EPS_ADDRESS, 32'hC0DE_0042, 32'hFFFF_FFFF, "EPS across an AXI reset in test mode");
+
+    note("core reset in test mode");
+    reset_in_test_mode(1'b1);
+    expect_word(EPS_ADDRESS, 32'h100, 32'hFFFF_FFFF, "EPS after a core reset in test mode");
+    expect_word(LANE_ERROR_ADDRESS, 0, 32'hFFFF, "LANE_ERROR after a core reset in test mode");
+    wait_locked();
+    expect_word(STATUS_ADDRESS, 32'h1F0, 32'h1FF, "STATUS locked and idle in test mode");
   endtask
 
   // MAIN
@@ -1481,6 +1761,7 @@ module hebe_tb;
       "reset_lane": run_reset_lane();
       "marker_error": run_marker_error();
       "axi": run_axi();
+      "test_mode": run_test_mode();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();

@@ -4,6 +4,7 @@ module lane_transmitter #(
   parameter string SAMPLE_FILE = "tests/cases/samples.hex",
   parameter int    HISTORY = 4096              // words of arrival record per lane
 ) (
+  input  logic        scan_clk,
   output logic [3:0]  lane_clk,
   output logic [19:0] lane_data [4]
 );
@@ -97,6 +98,19 @@ module lane_transmitter #(
     return line_order(6'b111100, 4'b1010);
   endfunction
 
+  // Looks for a comma in every 7-bit window that starts inside bits 6 to 15 of the line
+  // sequence, which hold the replaced symbol. Bit 0 is the oldest.
+  function automatic bit holds_comma(input logic [35:0] sequence_bits);
+    logic [6:0] window;
+    for (int start = 0; start < 16; start++) begin
+      for (int bit_index = 0; bit_index < 7; bit_index++)
+        window[6 - bit_index] = sequence_bits[start + bit_index];
+      if (window == 7'b0011111 || window == 7'b1100000)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   // WORD CONTENT
 
   function automatic logic [11:0] component(input int lane, input int index);
@@ -129,7 +143,13 @@ module lane_transmitter #(
   longint     next_word [4] = '{default: 0};
   logic       positive [4] = '{default: 1'b0};
   longint     corrupt_word [4] = '{default: -1};
-  logic [2:0] last_bits [4] = '{default: 3'b0};
+  logic [5:0] last_bits [4] = '{default: 6'b0};
+  bit         follow_scan_clock = 1'b0;         // one group per scan_clk edge, for test mode
+
+  longint     replace_word [4] = '{default: -1};
+  logic [9:0] replace_symbol [4];
+  bit         replace_high [4] = '{default: 1'b0};
+  longint     replaced_word [4] = '{default: -1};
 
   logic [79:0] queue_bits [4] = '{default: '0};
   int          queue_length [4] = '{default: 0};
@@ -173,6 +193,15 @@ module lane_transmitter #(
     corrupt_word[lane] = word;
   endtask
 
+  // Puts a given symbol in the low or high half of the first payload word from `word` on
+  // where it forms no comma with the bits around it.
+  task automatic replace(input int lane, input longint word, input logic [9:0] symbol, input bit high);
+    replace_symbol[lane] = symbol;
+    replace_high[lane] = high;
+    replaced_word[lane] = -1;
+    replace_word[lane] = word;
+  endtask
+
   function automatic longint arrival(input int lane, input longint word);
     int slot;
     if (word < 0)
@@ -191,7 +220,7 @@ module lane_transmitter #(
     for (int bit_index = 0; bit_index < count; bit_index++) begin
       queue_bits[lane][queue_length[lane]] = bits[bit_index];
       queue_length[lane]++;
-      last_bits[lane] = {last_bits[lane][1:0], bits[bit_index]};
+      last_bits[lane] = {last_bits[lane][4:0], bits[bit_index]};
     end
   endtask
 
@@ -213,11 +242,37 @@ module lane_transmitter #(
       high_symbol = encode_data(value[15:8], positive[lane]);
     end
 
+    if (replace_word[lane] >= 0 && word >= replace_word[lane] && !marker) begin
+      logic [9:0] next_symbol;
+      logic [15:0] next_value;
+      logic next_positive;
+      logic [35:0] around;
+      next_positive = positive[lane];
+      next_value = payload_word(lane, word + 1);
+      if ((word + 1) % FRAME_WORDS == 0)
+        next_symbol = encode_comma(next_positive);
+      else
+        next_symbol = encode_data(next_value[7:0], next_positive);
+      if (replace_high[lane])
+        around = {next_symbol[9:0], replace_symbol[lane], low_symbol[9:4]};
+      else
+        around = {high_symbol[9:0], replace_symbol[lane], last_bits[lane][0], last_bits[lane][1],
+                  last_bits[lane][2], last_bits[lane][3], last_bits[lane][4], last_bits[lane][5]};
+      if (!holds_comma(around)) begin
+        if (replace_high[lane])
+          high_symbol = replace_symbol[lane];
+        else
+          low_symbol = replace_symbol[lane];
+        replaced_word[lane] = word;
+        replace_word[lane] = -1;
+      end
+    end
+
     if (word == corrupt_word[lane]) begin
       if (marker) begin
         high_symbol = invalid_symbol({low_symbol[7], low_symbol[8], low_symbol[9]});
       end else begin
-        low_symbol = invalid_symbol(last_bits[lane]);
+        low_symbol = invalid_symbol(last_bits[lane][2:0]);
       end
       corrupt_word[lane] = -1;
     end
@@ -285,6 +340,8 @@ module lane_transmitter #(
       #(1.0 + lane);
 
       forever begin
+        if (follow_scan_clock)
+          @(posedge scan_clk);
         lane_clk[lane] = 1'b1;
         now = $realtime;
         now_ps = longint'(now * 1000.0);
@@ -302,9 +359,11 @@ module lane_transmitter #(
         lane_data[lane] = group;
         #((high_ps - 2000 - 500 * lane) / 1000.0);
         lane_clk[lane] = 1'b0;
-        stall_ps = pending_delay_ps[lane];
-        pending_delay_ps[lane] -= stall_ps;
-        #((period_ps - high_ps + stall_ps) / 1000.0);
+        if (!follow_scan_clock) begin
+          stall_ps = pending_delay_ps[lane];
+          pending_delay_ps[lane] -= stall_ps;
+          #((period_ps - high_ps + stall_ps) / 1000.0);
+        end
       end
     end
   end
