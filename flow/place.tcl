@@ -1,0 +1,76 @@
+source flow/settings.tcl
+set build $::env(FLOW_BUILD)
+set reports $build/reports
+
+# DESIGN AND CORNERS
+define_corners ss ff
+read_liberty -corner ss $lib_ss
+read_liberty -corner ff $lib_ff
+foreach master $sram_masters {
+    read_liberty -corner ss $build/lib/$master.lib
+    read_liberty -corner ff $build/lib/${master}_fast.lib
+}
+set step [expr {[info exists ::env(PLACE_STEP)] ? $::env(PLACE_STEP) : "all"}]
+if {$step eq "detail"} {
+    read_db $build/4_1_global_place.odb
+} else {
+    read_db $build/3_scan.odb
+}
+read_sdc $::env(FLOW_SDC)
+
+set_dont_use $dont_use
+set_wire_rc -signal -layer met2
+set_wire_rc -clock -layer met3
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# GLOBAL PLACEMENT
+# conb_1 next to some cells breaks npc.2, so it keeps one site free on each side.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $conb_padding -right $conb_padding
+if {$step ne "detail"} {
+    global_placement -density $place_density
+    write_db $build/4_1_global_place.odb
+}
+if {$step eq "global"} {
+    source flow/checks.tcl
+    exit
+}
+
+# REPAIR
+repair_tie_fanout sky130_fd_sc_hd__conb_1/HI
+repair_tie_fanout sky130_fd_sc_hd__conb_1/LO
+buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
+estimate_parasitics -placement
+# Repair skips nets held by case analysis, so scan_en and test_mode are freed for it and the
+# functional values are put back afterwards. Otherwise scan_en reaches every scan flop unbuffered.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+global_connect
+report_design_area
+
+# DETAILED PLACEMENT
+detailed_placement
+check_placement -verbose
+write_db $build/4_place.odb
+write_def $build/4_place.def
+
+# TIMING AT SS AND FF
+estimate_parasitics -placement
+report_design_area > $reports/place_area.txt
+report_checks -path_delay max -scenes ss -group_path_count 200 -format end > $reports/place_setup_ss_endpoints.txt
+report_checks -path_delay max -scenes ss -group_path_count 100000 -slack_max 0 -format end > $reports/place_setup_ss_violators.txt
+report_checks -path_delay max -scenes ss -group_path_count 20 -fields {slew capacitance fanout} > $reports/place_setup_ss.txt
+report_checks -path_delay min -scenes ff -group_path_count 20 > $reports/place_hold_ff.txt
+report_checks -path_delay max -scenes ff -group_path_count 5 > $reports/place_setup_ff.txt
+report_checks -path_delay min -scenes ss -group_path_count 5 > $reports/place_hold_ss.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.txt
+set summary [open $reports/place_timing.txt w]
+foreach scene {ss ff} {
+    foreach side {max min} {
+        set worst [sta::worst_slack_scene [sta::find_scene $scene] $side]
+        set total [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] $side]
+        puts $summary [format "%-3s %-4s worst %8.3f ns  total %10.3f ns" $scene $side [expr {$worst * 1e9}] [expr {$total * 1e9}]]
+    }
+}
+close $summary
+source flow/checks.tcl

@@ -1,0 +1,66 @@
+# PLATFORM
+set pdk_ref $::env(PDK_ROOT)/sky130A/libs.ref
+set tech_lef $pdk_ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+set cell_lef $pdk_ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+set lib_ss $pdk_ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set lib_ff $pdk_ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set sram_masters {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
+set sram_lef_dir $pdk_ref/sky130_sram_macros/lef
+set site unithd
+set row_height 2.72
+set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14
+set power_net VPWR
+set ground_net VGND
+
+# Probes and the low-power family are never used.
+set dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
+
+# SYNTHESIS
+# Synthesis leaves out enable and set-reset flops, so every flop has a scan twin, and delay cells.
+set synth_dont_use {
+    sky130_fd_sc_hd__edfxtp_* sky130_fd_sc_hd__edfxbp_* sky130_fd_sc_hd__sedf*
+    sky130_fd_sc_hd__dfbbn_* sky130_fd_sc_hd__dfbbp_*
+    sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal* sky130_fd_sc_hd__clkdlybuf*
+}
+set synth_period_ps 12195
+# ABC maps for about two thirds of the period, which leaves room for wires, scan muxes and derates.
+set synth_delay_target_ps 8000
+set tie_cell {sky130_fd_sc_hd__conb_1 HI LO}
+set scan_twins {
+    sky130_fd_sc_hd__dfxtp sky130_fd_sc_hd__sdfxtp
+    sky130_fd_sc_hd__dfrtp sky130_fd_sc_hd__sdfrtp
+    sky130_fd_sc_hd__dfstp sky130_fd_sc_hd__sdfstp
+    sky130_fd_sc_hd__dfrbp sky130_fd_sc_hd__sdfrbp
+    sky130_fd_sc_hd__dfsbp sky130_fd_sc_hd__sdfsbp
+    sky130_fd_sc_hd__dfxbp sky130_fd_sc_hd__sdfxbp
+    sky130_fd_sc_hd__dfrtn sky130_fd_sc_hd__sdfrtn
+}
+
+# FLOORPLAN
+set core_utilization 0.46
+set core_aspect 4.0
+set core_margin 10.0                 ;# die edge to core edge, room for pins
+set macro_row {matrix estimates refbins bank0 bank1 bank2 bank3}
+set macro_orient {sky130_sram_2kbyte_1rw1r_32x512_8 R0 sky130_sram_1kbyte_1rw1r_32x256_8 MX}
+set channel_west 30.0
+set channel_gap 15.0
+set channel_gap_min 10.0
+set macro_halo 2.0                   ;# keep-out above and below each macro, for its pin escapes
+set pin_layer_horizontal met3
+set pin_layer_vertical met2
+set lane_span 60.0
+set north_pins_over {matrix estimates}
+
+# POWER GRID
+set rail_width 0.48
+set strap_met4 {-width 1.6 -pitch 55.2 -offset 27.6}
+set strap_met5 {-width 3.2 -pitch 54.4 -offset 27.2}
+set macro_grid_halo 2.0
+
+# PLACEMENT
+set place_density 0.60
+set signal_layers met1-met4
+set clock_layers met3-met4
+set conb_padding 1
+

@@ -1,0 +1,59 @@
+yosys -import
+source flow/settings.tcl
+set build $::env(FLOW_BUILD)
+set top $::env(DESIGN_TOP)
+set sram_libs {}
+foreach master $sram_masters {
+    lappend sram_libs $pdk_ref/sky130_sram_macros/lib/${master}_TT_1p8V_25C.lib
+}
+set dont_use_args {}
+foreach pattern [concat $dont_use $synth_dont_use] {
+    lappend dont_use_args -dont_use $pattern
+}
+
+# LIBRARIES
+# Cells and macros come in as black boxes, so the kit cells instantiated in RTL are kept as they are.
+read_liberty -lib $lib_ss
+foreach lib $sram_libs {
+    read_liberty -lib $lib
+}
+
+# ELABORATION
+set parameters {}
+if {[info exists ::env(TAPS_PER_BRANCH)] && $::env(TAPS_PER_BRANCH) ne ""} {
+    lappend parameters -G TAPS_PER_BRANCH=$::env(TAPS_PER_BRANCH)
+}
+read_slang --top $top {*}$parameters {*}$::env(RTL_FILES)
+hierarchy -check -top $top
+
+# GENERIC SYNTHESIS
+# The generic stage stops before its own technology-free ABC pass, which flattens the adders'
+# lookahead into long chains. The adders are mapped as Kogge-Stone trees instead, and the
+# liberty ABC pass below then keeps their depth.
+synth -top $top -flatten -run begin:fine
+opt -fast -full
+memory_map
+opt -full
+techmap -map +/techmap.v -map +/choices/kogge-stone.v
+opt -fast
+chformal -remove
+opt_clean -purge
+
+# REGISTER NAMES
+splitnets
+yosys rename -wire -move-to-cell t:*DFF*
+tee -q -o $build/synchronizers.txt select -list t:*DFF* a:src=*sync_2ff.sv* a:src=*reset_sync.sv* %u %i
+
+# MAPPING
+dfflibmap -liberty $lib_ss {*}$dont_use_args
+abc -liberty $lib_ss -D $synth_delay_target_ps {*}$dont_use_args
+opt_clean -purge
+hilomap -singleton -hicell {*}[lrange $tie_cell 0 1] -locell [lindex $tie_cell 0] [lindex $tie_cell 2]
+setundef -zero
+insbuf -buf sky130_fd_sc_hd__buf_2 A X
+opt_clean -purge
+check -assert
+
+# OUTPUT
+write_verilog -noattr -noexpr -nohex -nodec $build/1_synth.v
+tee -o $build/reports/synth_stat.txt stat -liberty $lib_ss {*}[concat {*}[lmap lib $sram_libs {list -liberty $lib}]]
