@@ -26,7 +26,7 @@ hash = $(shell cat $(1) /dev/null | sha1sum | cut -c1-12)
 settings = $(shell awk '/^# [A-Z ]+$$/ {part = substr($$0, 3)} index("$(1)", part)' flow/settings.tcl | sha1sum | cut -c1-12)
 key = $(shell echo '$(1)' | sha1sum | cut -c1-12)
 
-SYNTH_KEY := $(call key,$(call hash,$(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl) $(call settings,PLATFORM SYNTHESIS) $(TAPS_PER_BRANCH))
+SYNTH_KEY := $(call key,$(call hash,$(RTL_FILES) flow/synth.tcl) $(DESIGN_TOP) $(RTL_FILES) $(call settings,PLATFORM SYNTHESIS) $(TAPS_PER_BRANCH))
 FLOORPLAN_KEY := $(call key,$(SYNTH_KEY) $(call hash,flow/floorplan.tcl flow/floorplan.py) $(call settings,FLOORPLAN))
 PDN_KEY := $(call key,$(FLOORPLAN_KEY) $(call hash,flow/pdn.tcl) $(call settings,POWER GRID))
 SCAN_KEY := $(call key,$(PDN_KEY) $(call hash,flow/scan_replace.py))
@@ -113,3 +113,36 @@ early: $(STAMPS)/place.$(GLOBAL_KEY)
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)/stamps
+
+# MODEL, CASES AND BENCH
+model:
+	$(PYTHON) model/hebe_model.py check
+	$(PYTHON) model/hebe_model.py budget
+
+# The generated package and case files must equal the committed ones.
+cases:
+	$(PYTHON) model/gen_cases.py
+	git diff --exit-code --stat -- rtl/hebe_coeff_pkg.sv tests/cases
+
+bench:
+	signoff run signoff/hebe.toml --only lock,design,bench --out build/signoff/bench
+
+# The other accepted value of TAPS_PER_BRANCH, on a copy of the RTL whose top takes 4.
+TAPS4 := build/taps4
+bench-taps4:
+	rm -rf $(TAPS4) && mkdir -p $(TAPS4)/signoff
+	cp -r rtl tb tests design.json $(TAPS4)/
+	cp signoff/*.toml $(TAPS4)/signoff/
+	sed -i 's/parameter int TAPS_PER_BRANCH = 3/parameter int TAPS_PER_BRANCH = 4/' $(TAPS4)/rtl/hebe.sv
+	grep -q "TAPS_PER_BRANCH = 4" $(TAPS4)/rtl/hebe.sv
+	cd $(TAPS4) && signoff run signoff/hebe.toml --only design,bench --out ../signoff/bench_taps4
+
+mutants:
+	signoff run signoff/hebe.toml --only coverage,mutants -j 4 --out build/signoff/mutants
+
+xprop:
+	$(PYTHON) scripts/xprop_sim.py
+
+# CONTINUOUS INTEGRATION
+ci:
+	bash scripts/ci.sh

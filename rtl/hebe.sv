@@ -1,6 +1,6 @@
 // Hebe-SIC tap-weight adaptation engine, top level.
 module hebe #(
-  parameter int TAPS_PER_BRANCH = 4
+  parameter int TAPS_PER_BRANCH = 3
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
