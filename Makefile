@@ -131,7 +131,7 @@ bench:
 TAPS4 := build/taps4
 bench-taps4:
 	rm -rf $(TAPS4) && mkdir -p $(TAPS4)/signoff
-	cp -r rtl tb tests design.json $(TAPS4)/
+	cp -r rtl tb tests doc model flow constraints design.json $(TAPS4)/
 	cp signoff/*.toml $(TAPS4)/signoff/
 	sed -i 's/parameter int TAPS_PER_BRANCH = 3/parameter int TAPS_PER_BRANCH = 4/' $(TAPS4)/rtl/hebe.sv
 	grep -q "TAPS_PER_BRANCH = 4" $(TAPS4)/rtl/hebe.sv

@@ -1,0 +1,18 @@
+Runs
+====
+
+One row per run that decided something. Timing is at ss (1.60 V, 100 C) in
+the ``func`` mode with scan flops, clock gates, 5% OCV (10% on the SRAMs) and
+3% setup uncertainty, with ideal clocks and wires estimated from placement
+unless the stage says otherwise. Hold is the worst at ff. Every figure that
+includes an SRAM arc rests on the typical-only SRAM model and is an estimate.
+
+===== =========== ================ ========= ========== ========= ========= ===== ============== ===========================
+run   commit      stage reached    WNS (ns)  TNS (ns)   hold (ns) overflow  DRC   area (um2)     record
+===== =========== ================ ========= ========== ========= ========= ===== ============== ===========================
+r01   a5d16de     placement        -11.040   -1384.08   +0.073    n/a       n/a   not kept       ``r01_ripple_adders.rst``
+r02   ac5c7ee     placement        -1.458    -11.25     +0.073    n/a       n/a   2,340,369      ``r02_kogge_stone.rst``
+===== =========== ================ ========= ========== ========= ========= ===== ============== ===========================
+
+The area is the design area that OpenROAD reports after repair (standard
+cells and macros) in a core of 4,476 x 1,121 um.
