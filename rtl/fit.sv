@@ -172,9 +172,11 @@ module fit (
 
   // ACCUMULATE
   always_ff @(posedge clock) begin
+    // The first sum of a tap is selected after the adder instead of clearing the
+    // addend, because sum_first has a high fanout and would start the carry chain late.
     if (sum_valid) begin
-      accumulator_i <= (sum_first ? 40'sd0 : accumulator_i) + 40'(sum_i);
-      accumulator_q <= (sum_first ? 40'sd0 : accumulator_q) + 40'(sum_q);
+      accumulator_i <= sum_first ? 40'(sum_i) : accumulator_i + 40'(sum_i);
+      accumulator_q <= sum_first ? 40'(sum_q) : accumulator_q + 40'(sum_q);
     end
     if (tap_closed) begin
       step_i <= 26'((accumulator_i + 40'sd8192) >>> 14);
