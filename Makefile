@@ -30,7 +30,7 @@ SYNTH_KEY := $(call key,$(call hash,$(RTL_FILES) flow/synth.tcl) $(DESIGN_TOP) $
 FLOORPLAN_KEY := $(call key,$(SYNTH_KEY) $(call hash,flow/floorplan.tcl flow/floorplan.py) $(call settings,FLOORPLAN))
 PDN_KEY := $(call key,$(FLOORPLAN_KEY) $(call hash,flow/pdn.tcl) $(call settings,POWER GRID))
 SCAN_KEY := $(call key,$(PDN_KEY) $(call hash,flow/scan_replace.py))
-PLACE_INPUTS := flow/place.tcl flow/checks.tcl $(FLOW_SDC) constraints/common.sdc
+PLACE_INPUTS := flow/place.tcl flow/scan_stitch.py flow/checks.tcl $(FLOW_SDC) constraints/common.sdc
 GLOBAL_KEY := $(call key,$(SCAN_KEY) $(call hash,$(PLACE_INPUTS)) $(call settings,PLACEMENT))
 STAMPS := $(FLOW_BUILD)/stamps
 
@@ -146,3 +146,54 @@ xprop:
 # CONTINUOUS INTEGRATION
 ci:
 	bash scripts/ci.sh
+
+# CLOCK TREE, ROUTING AND FINISHING
+CTS_KEY := $(call key,$(GLOBAL_KEY) $(call hash,flow/cts.tcl flow/clock_trunk.py) $(call settings,CLOCK TREE))
+ROUTE_KEY := $(call key,$(CTS_KEY) $(call hash,flow/route.tcl) $(call settings,ROUTING))
+FINISH_KEY := $(call key,$(ROUTE_KEY) $(call hash,flow/finish.tcl flow/gds.py) $(call settings,FINISHING))
+SRAM_LEF_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef
+GATE_AREA = $(shell awk '/^set sram_antenna_gate_area/ {print $$3}' flow/settings.tcl)
+SRAM_LEFS := $(foreach sram,$(SRAMS),$(FLOW_BUILD)/lef/$(sram).lef)
+FINAL_SPEF := $(FLOW_BUILD)/6_final_ss.spef
+
+.PHONY: cts global-route route finish gds final-image backend-checks
+
+cts: $(STAMPS)/cts.$(CTS_KEY)
+global-route: $(STAMPS)/groute.$(ROUTE_KEY)
+route: $(STAMPS)/route.$(ROUTE_KEY)
+finish: $(STAMPS)/finish.$(FINISH_KEY)
+gds: finish
+
+# The SRAM LEFs give their inputs no gate area, which the antenna check needs to see.
+$(FLOW_BUILD)/lef/%.lef: $(SRAM_LEF_DIR)/%.lef
+	mkdir -p $(@D)
+	sed '/DIRECTION INPUT *;/a\      ANTENNAGATEAREA $(GATE_AREA) ;' $< > $@
+
+$(STAMPS)/cts.%: $(STAMPS)/place.$(GLOBAL_KEY)
+	$(OPENROAD_PYTHON) flow/clock_trunk.py 2>&1 | tee $(FLOW_BUILD)/logs/5_1_trunk.log | grep "^clock_trunk"
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW_BUILD)/logs/5_cts.log | grep -E "^(balance|ERROR)" || true
+	grep -q "^\[INFO DPL-0023\]" $(FLOW_BUILD)/logs/5_cts.log
+	cat $(FLOW_BUILD)/reports/cts_timing.txt
+	touch $@
+
+$(STAMPS)/groute.%: $(STAMPS)/cts.$(CTS_KEY) $(SRAM_LEFS)
+	ROUTE_STEP=global $(OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW_BUILD)/logs/5_2_global_route.log | grep -E "^(ss|ff) |ERROR|Total  "
+	touch $@
+
+$(STAMPS)/route.%: $(STAMPS)/groute.$(ROUTE_KEY)
+	ROUTE_STEP=detail $(OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW_BUILD)/logs/5_3_route.log | grep -E "DRT-0199|ANT-0002|ERROR"
+	touch $@
+
+$(STAMPS)/finish.%: $(STAMPS)/route.$(ROUTE_KEY) $(SRAM_LEFS)
+	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(FLOW_BUILD)/logs/6_finish.log | grep -E "^(ss|ff) |ERROR"
+	$(PYTHON_EXE) flow/gds.py 2>&1 | tee $(FLOW_BUILD)/logs/6_gds.log | grep "^gds"
+	touch $@
+
+final-image: $(STAMPS)/finish.$(FINISH_KEY)
+	$(PYTHON_EXE) flow/image.py $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/layout_final.png
+
+# The project's clock, Gray-bus and release-path reports, on the final database and its ss extraction.
+backend-checks: $(STAMPS)/finish.$(FINISH_KEY)
+	DATABASE=$(FLOW_BUILD)/6_final.odb SPEF=$(FINAL_SPEF) $(OPENROAD) scripts/clock_report.tcl
+	DATABASE=$(FLOW_BUILD)/6_final.odb SPEF=$(FINAL_SPEF) $(OPENROAD) scripts/gray_report.tcl
+	DATABASE=$(FLOW_BUILD)/6_final.odb SPEF=$(FINAL_SPEF) $(OPENROAD) scripts/release_path.tcl

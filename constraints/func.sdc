@@ -75,3 +75,21 @@ set_false_path -hold -from $lane_registers -to $flag_first
 # stable whenever it is sampled.
 set_max_delay 10.0 -ignore_clock_latency -from $lane_storage -to $core_registers
 set_false_path -hold -from $lane_storage -to $core_registers
+
+# SCAN PORTS AND LOCKUP LATCHES
+# With scan_en at 0 every scan flop takes D, so scan_in is never captured, scan_out carries nothing
+# the chip reads, and a lockup latch feeds only an SCD pin in another domain. These paths are bounded
+# like the reset ports instead of being timed against a functional clock. The input delay only gives
+# scan_in a clocked arrival, without which the first SCD of every chain is an unconstrained endpoint.
+set_input_delay {*}$core_outside 0.0 [get_ports scan_in*]
+set_max_delay 10.0 -ignore_clock_latency -from [get_ports scan_in*]
+set_false_path -hold -from [get_ports scan_in*]
+set_max_delay 10.0 -ignore_clock_latency -to [get_ports scan_out*]
+set_false_path -hold -to [get_ports scan_out*]
+
+# Global placement reads this file before the chains are stitched, when there is no latch yet.
+set scan_lockups [get_cells -quiet scan_lockup_*]
+if {[llength $scan_lockups]} {
+    set_max_delay 10.0 -ignore_clock_latency -from $scan_lockups
+    set_false_path -hold -from $scan_lockups
+}

@@ -41,7 +41,7 @@ port                         dir   width  clock      function
 ``scan_en``                  in    1      static     scan shift enable
 ``test_mode``                in    1      static     selects ``scan_clk`` and the reset bypass
 ``scan_in``                  in    8      scan_clk   chain inputs
-``scan_out``                 out   8      scan_clk   chain outputs (0 until chains are stitched)
+``scan_out``                 out   8      scan_clk   chain outputs
 ============================ ===== ====== ========== =========================================
 
 Every output is driven straight from a register. In the functional mode

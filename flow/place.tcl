@@ -12,7 +12,10 @@ foreach master $sram_masters {
 }
 set step [expr {[info exists ::env(PLACE_STEP)] ? $::env(PLACE_STEP) : "all"}]
 if {$step eq "detail"} {
-    read_db $build/4_1_global_place.odb
+    # The chains are stitched in a Python session of their own between the two steps, so a run
+    # without PLACE_STEP leaves them unstitched.
+    exec openroad -python -no_init -exit flow/scan_stitch.py >@ stdout 2>@ stderr
+    read_db $build/4_2_scan_stitch.odb
 } else {
     read_db $build/3_scan.odb
 }
@@ -53,6 +56,7 @@ detailed_placement
 check_placement -verbose
 write_db $build/4_place.odb
 write_def $build/4_place.def
+write_verilog $build/4_place.v
 
 # TIMING AT SS AND FF
 estimate_parasitics -placement

@@ -64,3 +64,32 @@ set signal_layers met1-met4
 set clock_layers met3-met4
 set conb_padding 1
 
+
+# CLOCK TREE
+set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_cluster_size 24
+set clock_cluster_diameter 80
+set clock_trunk 1                    ;# 1 builds the core_clk trunks of flow/clock_trunk.py first
+set clock_taps 8                     ;# tap points along each band
+set clock_skew_window 0.45           ;# ns, leaf nets earlier than this behind the latest sink are delayed
+set clock_delay_cell sky130_fd_sc_hd__clkbuf_2
+set axi_delay_cell sky130_fd_sc_hd__clkdlybuf4s50_2
+set axi_offset_target 0.15           ;# ns, axi_clk mean arrival behind core_clk's
+set balance_rounds 8
+set hold_margin 0.05
+
+# ROUTING
+set route_adjustments {met1 0.45 met2 0.1 met3 0.1 met4 0.0}
+set route_congestion_iterations 10   ;# more rounds only detour the critical nets around the channels
+set diode_cell sky130_fd_sc_hd__diode_2
+set sram_antenna_gate_area 0.06      ;# um2 on every SRAM input, which its LEF leaves out
+set route_end_iteration 64
+set rc_rules_ss $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+set rc_rules_ff $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+
+# FINISHING
+set fill_cells {
+    sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4
+    sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+}

@@ -19,10 +19,12 @@ sdc = ["constraints/shift.sdc"]
 # MACROS
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/flow/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/flow/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 [[timing.macro_pin]]
@@ -48,6 +50,11 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "Flops are swapped for scan flops after synthesis and the chains are stitched by location in layout. The RTL ties scan_out low."
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "Lockup latches (dlxtn) on the launching flop's clock, one wherever a scan chain passes into another clock domain"
 
 # CROSSINGS
 [[crossing]]
