@@ -44,8 +44,11 @@ yet.
      - serious
      - The write side never refuses a word. Overflow is judged on the read side
        when the synchronized write pointer is more than 8 ahead.
-     - bench runs ``skew4`` (drifting phase, no lost word) and ``skew5``
-       (overflow flagged, then re-lock)
+     - bench runs ``skew4`` (4 words with drifting phase and no lost word,
+       then 8 words, which the window refuses with ``MARKER``) and ``skew5``
+       (a 5-word slip after lock at 4 words flags ``OVERFLOW``, then re-lock).
+       A plain 5 words of skew cannot overflow, because the 16-cycle window
+       accepts about 6 words and deskew drops words while it searches
    * - D4
      - A reset of one domain alone leaves the buffer pointers out of step, so
        the core reads stale entries.
@@ -61,7 +64,8 @@ yet.
      - In ``test_mode`` each internal reset comes from its port through a
        multiplexer after the synchronizer, and synchronizer flops stay off the
        chains.
-     - *open*: scan shift simulation of every chain on the final netlist
+     - ``scripts/scan_shift_sim.py`` (0011 flush through all eight chains) on
+       the placed netlist of r04; *open* on the final netlist
    * - D6
      - An AXI reset edge close to a core edge lets the core capture a half
        cleared request of the timed 2:1 interface.
@@ -87,7 +91,8 @@ yet.
      - minor
      - The width comes from the measured area, the channels go toward 10 um, and
        any utilization or area miss is listed with its figure.
-     - the floorplan check in CI and the first placement record in ``runs/``
+     - ``scripts/check_floorplan.py`` in CI and run r01 (the row sets the
+       width: 4,476 x 1,121 um core, 46.6% placed utilization)
    * - D10
      - A local ``axi_clk`` tree forces hold buffers on every 2:1 bit.
      - minor

@@ -12,7 +12,10 @@ run   commit      stage reached    WNS (ns)  TNS (ns)   hold (ns) overflow  DRC 
 ===== =========== ================ ========= ========== ========= ========= ===== ============== ===========================
 r01   a5d16de     placement        -11.040   -1384.08   +0.073    n/a       n/a   not kept       ``r01_ripple_adders.rst``
 r02   ac5c7ee     placement        -1.458    -11.25     +0.073    n/a       n/a   2,340,369      ``r02_kogge_stone.rst``
+r03   cb1d48a     placement        -0.639    -1.475     +0.084    n/a       n/a   2,324,917      ``r03_booth_multiplier.rst``
+r04   see record  placement        +0.003    0          +0.084    n/a       n/a   2,325,949      ``r04_placement_repair.rst``
 ===== =========== ================ ========= ========== ========= ========= ===== ============== ===========================
 
+r01 and r02 were built with ``TAPS_PER_BRANCH`` = 4, and later runs with 3.
 The area is the design area that OpenROAD reports after repair (standard
 cells and macros) in a core of 4,476 x 1,121 um.
