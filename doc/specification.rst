@@ -401,3 +401,65 @@ root of every domain selects ``scan_clk``, every domain's internal reset comes
 straight from its reset port through a multiplexer after the synchronizer, and the
 synchronizer flops are left off the chains. Eight chains of about equal length
 are stitched by location. A chain that changes domain passes a lockup latch.
+
+Floorplan
+---------
+
+The block is a 4:1 strip between the RF front end (north) and the lane PHY row
+(south). The seven macros form one row across the middle, west to east:
+matrix, estimates, refbins, bank0, bank1, bank2, bank3. The 2 KB macros
+(683.1 x 416.5 um) stand in R0 and the 1 KB macros (479.8 x 397.5 um) in MX,
+so that each macro's port 0 faces south and port 1 faces north.
+
+The core size follows from 46% utilization at 4:1:
+
+- cells as placed, scan flops included: 428,602 um2 (run r04);
+- macros: 5 x 284,538 + 2 x 190,713 = 1,804,117 um2;
+- core area at 46%: (428,602 + 1,804,117) / 0.46 = 4.85 mm2, or 4.97 mm2 with
+  the taps (1.6% of the row area), which gives a 4:1 core 4,457 um wide;
+- the row needs 3,415.5 + 959.6 = 4,375.1 um of macros, a 30 um channel at the
+  west end and six gaps, so 4,475 um with 10 um gaps.
+
+The row sets the width. The core is 4,476 x 1,121 um (3.99:1), the gaps are
+10.9 um and the placed utilization is 45.7%, just under the 46% target. The
+north and south bands take about 350 um each. No cells are placed in the
+channels, which carry placement blockages.
+
+=========== =========================================================================
+band        contents
+=========== =========================================================================
+north       channelizer over the banks, bin update over refbins and estimates, fit
+            over the matrix, tap-weight pins on the north edge above the fit
+south       AXI slave and registers at the west end, the four lane receivers above
+            their PHYs, deskew in the middle, unpack and capture under the banks
+=========== =========================================================================
+
+Lane group ``k`` has its pins within 60 um centred at ``x = (2k + 1) W / 8``.
+Signals route on met1 to met4. The grid has met4 straps (1.6 um every 55.2 um)
+and met5 straps (3.2 um every 54.4 um) over the met1 rails, and the macros'
+met4 supply pins join the met5 straps.
+
+Clock trees
+-----------
+
+The caps of the chip's clock budget are 3.5 ns of insertion and 0.7 ns of skew
+for ``core_clk`` (macro clock pins included) and 3.0 ns and 0.5 ns for each
+lane tree, at ss with the derates. A stock tree on this floorplan reaches about
+5.8 ns of insertion and 1.0 ns of skew on ``core_clk``, because the macros block
+met1 to met4 across the middle of the strip. The core clock therefore gets a
+designed trunk in each band, fed from the root multiplexer in the west channel,
+with the tree builder below the trunk taps. From the ss Liberty a ``clkbuf_16``
+stage costs about 0.25 ns plus 1.0 ns/pF, so segments of 1.5 to 2 mm cost 0.35
+to 0.4 ns/mm. The budget is 0.35 ns (multiplexer), 1.7 ns (4.5 mm of trunk),
+0.45 ns (tap driver or clock gate) and 0.4 ns (leaf), 2.9 ns in all, or about
+3.05 ns with the 5% derate. ``axi_clk`` is balanced to within 0.3 ns of the
+core tree's mean arrival, so the timed 2:1 paths need no hold buffers on every
+bit.
+
+Power
+-----
+
+The block is fed at the ends of its met5 straps on the west and east edges and
+of its met4 straps on the north and south edges. The static drop limit is 3% of
+the supply on each rail. For the analysis each 512x32 macro draws 6 mW and each
+256x32 macro 4 mW.
