@@ -102,10 +102,11 @@ congestion: $(STAMPS)/place.$(GLOBAL_KEY)
 	$(PYTHON) flow/congestion.py $(FLOW_BUILD)
 
 # CHECKS
-flow-ci: global-place check-floorplan
+# CI goes on to the legal, stitched placement, which is what the tap and exception checks need.
+flow-ci: place check-floorplan
 
-CHECK_ODB ?= $(FLOW_BUILD)/4_1_global_place.odb
-check-floorplan: $(STAMPS)/global.$(GLOBAL_KEY)
+CHECK_ODB ?= $(FLOW_BUILD)/4_place.odb
+check-floorplan: $(STAMPS)/place.$(GLOBAL_KEY)
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(CHECK_ODB)
 
 early: $(STAMPS)/place.$(GLOBAL_KEY)

@@ -29,10 +29,10 @@ step model make model
 step cases make cases
 step xprop make xprop
 
-# FLOW THROUGH GLOBAL PLACEMENT
+# FLOW THROUGH PLACEMENT
 step flow make flow-ci
 step sram-views make build/flow/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef build/flow/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef
-step early signoff run signoff/hebe.toml --early build/flow/4_1_global_place.odb --out build/signoff/ci_early
+step early signoff run signoff/hebe.toml --early build/flow/4_place.odb --out build/signoff/ci_early
 
 for log in build/ci/*.log; do
   grep -h "^SIGNOFF\|^PASS\|^FAIL" "$log" 2>/dev/null | sed "s|^|$(basename "$log" .log): |"
