@@ -1,0 +1,20 @@
+Project checks on bad inputs
+============================
+
+Every check that the project writes was run once on an input made to fail, to
+see that it fails. The inputs were scratch copies under ``build/`` and are not
+kept.
+
+======================== ========================================= ===========================================================
+check                    bad input                                 what it printed (exit 1)
+======================== ========================================= ===========================================================
+``check_floorplan.py``   placed database with bank2 turned to MX    ``check_floorplan: FAIL bank2 (u_bank2.macro) is MX, expected R0``
+``xprop_sim.py``         netlist with the ``irq`` flop unreset      ``FAIL 214 of 1712 ... X or Z``
+``clock_report.tcl``     placed database without a clock tree       ``no tree`` on every clock, FAIL
+``gray_report.tcl``      one synchronizer flop moved 4 mm away      ``lane 0 write pointer spread 2.791 ns over 2.0``
+``release_path.tcl``     one read-pointer flop moved away           ``misses a core cycle by 7.860 ns``
+``scan_shift_sim.py``    one chain link broken                      ``scan_out[4] is still unknown after 23 shifts``
+``scan_shift_sim.py``    wrong chain length given                   ``first known bit after 6 shifts, expected 7``
+``hebe_model.py check``  5b/6b table entry 101001 changed           6 failures (disparity, round trip, lane round trip)
+``make cases``           generator seed changed from 2024 to 2025   ``git diff --exit-code`` lists 10 changed case files
+======================== ========================================= ===========================================================
