@@ -48,6 +48,10 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# Setup repair at ss, so that the clock tree starts from met timing. ABC maps some wide adders
+# close to its own delay target, and they miss once wires are in.
+repair_timing -setup -repair_tns 100
 global_connect
 report_design_area
 
