@@ -4,7 +4,8 @@ Runs
 One row per run that decided something. Timing is at ss (1.60 V, 100 C) in
 the ``func`` mode with scan flops, clock gates, 5% OCV (10% on the SRAMs) and
 3% setup uncertainty, with ideal clocks and wires estimated from placement
-unless the stage says otherwise. Hold is the worst at ff. Every figure that
+unless the stage says otherwise. Hold is the worst at ff. From r05 on, timing is extracted from the routed
+layout with propagated clocks. Every figure that
 includes an SRAM arc rests on the typical-only SRAM model and is an estimate.
 
 ===== =========== ================ ========= ========== ========= ========= ===== ============== ===========================
@@ -13,9 +14,10 @@ run   commit      stage reached    WNS (ns)  TNS (ns)   hold (ns) overflow  DRC 
 r01   a5d16de     placement        -11.040   -1384.08   +0.073    n/a       n/a   not kept       ``r01_ripple_adders.rst``
 r02   ac5c7ee     placement        -1.458    -11.25     +0.073    n/a       n/a   2,340,369      ``r02_kogge_stone.rst``
 r03   cb1d48a     placement        -0.639    -1.475     +0.084    n/a       n/a   2,324,917      ``r03_booth_multiplier.rst``
-r04   see record  placement        +0.003    0          +0.084    n/a       n/a   2,325,949      ``r04_placement_repair.rst``
+r04   555ac40     placement        +0.003    0          +0.084    n/a       n/a   2,325,949      ``r04_placement_repair.rst``
+r05   before cb1d routed, GDS      -1.519    -108.1     -0.081    1,948     1,268 2,351,765      ``r05_first_routed_pass.rst``
 ===== =========== ================ ========= ========== ========= ========= ===== ============== ===========================
 
-r01 and r02 were built with ``TAPS_PER_BRANCH`` = 4, and later runs with 3.
+r01, r02 and r05 were built with ``TAPS_PER_BRANCH`` = 4, r03 and r04 with 3.
 The area is the design area that OpenROAD reports after repair (standard
 cells and macros) in a core of 4,476 x 1,121 um.
