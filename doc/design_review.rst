@@ -80,7 +80,9 @@ yet.
      - serious
      - A root multiplexer at mid-height in the west channel, one trunk of
        ``clkbuf_16`` stages in each band, and the clock gates as rib drivers.
-     - *open*: the clock report on the first tree
+     - ``scripts/clock_report.tcl`` on run r05: 3.155 ns and 0.452 ns at the
+       clock tree stage, but 4.029 ns and 0.744 ns once routed, so the fix is
+       not yet shown on a routed layout (listed as pending)
    * - D8
      - ``set_max_delay -datapath_only`` is not an OpenSTA option.
      - minor
@@ -97,7 +99,9 @@ yet.
      - A local ``axi_clk`` tree forces hold buffers on every 2:1 bit.
      - minor
      - The ``axi_clk`` tree is balanced to the core tree within 0.3 ns.
-     - *open*: the clock report and the hold-buffer count of the first tree
+     - ``scripts/clock_report.tcl`` on run r05: within 0.084 ns at the clock
+       tree stage, with 80 hold buffers against 182 for a stock tree, but
+       0.663 ns once routed (listed as pending)
    * - D11
      - The lane-to-snapshot latency had no stated reference, so the 20-reset
        test could not be judged.
