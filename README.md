@@ -38,7 +38,7 @@ tree all miss. Every miss of that whole `signoff` run stands in
 | deskew release in one core cycle | 0 ns slack | +3.61 ns routed; +0.59 ns placed | r05; r04 |
 | static IR drop per rail | 3% | passed in `signoff` | r05 |
 | utilization, outline | 46%, 4:1 | 45.7%, 4,476 x 1,121 um core; the macro row sets the width | r04 |
-| standard cells (estimate) | about 38,000 | 42,661 after the first synthesis | first synthesis |
+| standard cells (estimate) | about 38,000 | 42,661 after the first synthesis at 3 taps per branch (43,925 at 4), so 3 is built | first synthesis |
 
 Timing figures that include an SRAM arc rest on the typical-only SRAM model and
 are estimates. The routed figures of r05 come from a layout of an older
