@@ -1,6 +1,8 @@
 # CLOCKS
 create_clock -name core_clk -period 12.195 [get_ports core_clk]
-# axi_clk comes from the chip divider at half the core rate, rising edges aligned, and is timed against core_clk.
+# axi_clk comes from the chip divider at half the core rate, rising edges aligned, and is timed against core_clk
+# as a related clock ("Beyond Synthesis: Verifying Your Design Actually Works", Clock Definitions and
+# Specifications, Related Clocks).
 create_clock -name axi_clk -period 24.39 [get_ports axi_clk]
 foreach lane {0 1 2 3} {
     create_clock -name lane_clk$lane -period 32.0 [get_ports lane_clk$lane]
@@ -49,6 +51,8 @@ set_max_delay 10.0 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # LANE AND CORE CROSSINGS
+# Each crossing keeps a maximum delay rather than a plain false path, which would leave the wire unbounded
+# ("Beyond Synthesis: Verifying Your Design Actually Works", False Paths, False Path Cautions).
 set lane_registers [all_registers -clock [get_clocks lane_clk*]]
 set core_registers [all_registers -clock [get_clocks core_clk]]
 set write_pointer_first [get_cells {u_lane_rx*.write_pointer_sync.synchronizer_first*}]
