@@ -16,8 +16,11 @@ r02   ac5c7ee     placement        -1.458    -11.25     +0.073    n/a       n/a 
 r03   cb1d48a     placement        -0.639    -1.475     +0.084    n/a       n/a   2,324,917      ``r03_booth_multiplier.rst``
 r04   555ac40     placement        +0.003    0          +0.084    n/a       n/a   2,325,949      ``r04_placement_repair.rst``
 r05   before cb1d routed, GDS      -1.519    -108.1     -0.081    1,948     1,268 2,351,765      ``r05_first_routed_pass.rst``
+r06   555ac40     global route     -0.066    -0.066     +0.045    2,194     n/a   see record     ``r06_current_rtl_global_route.rst``
+r07   555ac40+    global route     -0.078    -0.133     +0.028    1,261     n/a   see record     ``r06_current_rtl_global_route.rst``
 ===== =========== ================ ========= ========== ========= ========= ===== ============== ===========================
 
-r01, r02 and r05 were built with ``TAPS_PER_BRANCH`` = 4, r03 and r04 with 3.
+r01, r02 and r05 were built with ``TAPS_PER_BRANCH`` = 4, the others with 3.
+r07 is r06 with the narrowest macro channel set to 15 um.
 The area is the design area that OpenROAD reports after repair (standard
 cells and macros) in a core of 4,476 x 1,121 um.
