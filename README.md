@@ -18,7 +18,9 @@ checks, and the design places with setup and hold met at ss and ff (r04).
 A first routed pass (r05) was built from an older netlist and shows that the
 10.9 um channels between the SRAMs cannot carry their pins and the nets that
 cross the macro row, so routing, timing after extraction and the routed clock
-tree all miss. Every miss of that whole `signoff` run stands in
+tree all miss. The current RTL reaches global route with the clock caps met at
+the clock tree stage but 2,194 overflowing edges, most of them on met2 under
+the SRAMs' pin edges (r06). Every miss of the whole `signoff` run stands in
 `signoff/pending`. RTL freeze is not declared yet.
 
 ## Targets
@@ -29,9 +31,9 @@ tree all miss. Every miss of that whole `signoff` run stands in
 | latency spread over 20 resets | 12.195 ns | 10.79 ns | bench `latency`, commit 555ac40 |
 | setup, ss, `func` | 0 ns | +0.003 ns placed; -1.519 ns routed (older netlist) | r04; r05 |
 | hold, ff | 0 ns | +0.084 ns placed; -0.081 ns routed | r04; r05 |
-| `core_clk` insertion / skew | 3.5 / 0.7 ns | 3.155 / 0.452 ns at CTS; 4.029 / 0.744 ns routed | r05 |
+| `core_clk` insertion / skew | 3.5 / 0.7 ns | 3.208 / 0.449 ns at CTS; 4.029 / 0.744 ns routed (older netlist) | r06; r05 |
 | lane trees insertion / skew | 3.0 / 0.5 ns | at most 2.062 / 0.389 ns routed | r05 |
-| `axi_clk` balance to `core_clk` | 0.3 ns | 0.084 ns at CTS; 0.663 ns routed | r05 |
+| `axi_clk` balance to `core_clk` | 0.3 ns | 0.091 ns at CTS; 0.663 ns routed (older netlist) | r06; r05 |
 | Gray pointers, launch to first synchronizer flop | 6.0 ns | 0.98 ns routed; 4.31 ns placed with ideal clocks | r05; r04 |
 | Gray pointer bit-to-bit spread | 2.0 ns | 0.184 ns routed | r05 |
 | elastic storage to core read register | 10 ns | 3.96 ns routed | r05 |
