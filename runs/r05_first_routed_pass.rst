@@ -77,6 +77,12 @@ The whole run gave these results (``build/signoff/hebe``):
    FAIL  routing      1,268 router markers and 87 shorts
    FAIL  rtl          the layout's netlist predates the RTL (TAPS_PER_BRANCH, multiplier)
    FAIL  lvs          wires touching the SRAMs' inner met1, 20 shorts, one VPWR open
+   FAIL  drc          nine rules (ct.2, m1.1, m1.2, m1.7, m2.2, m2.7, m3.2, m4.2, npc.2)
+   PASS  goals        iteration cycles and latency spread
+
+The first run of the command was cut short during DRC. It was started again
+on the same layout and completed with ``SIGNOFF OPEN``: 15 checks pass and
+every failing check stands in ``signoff/pending``.
 
 Static IR drop passed, and so did power and gate-level simulation of the bench
 on both netlists, which shows the netlist of this layout to be functionally

@@ -21,7 +21,7 @@ cross the macro row, so routing, timing after extraction and the routed clock
 tree all miss. The current RTL reaches global route with the clock caps met at
 the clock tree stage but 2,194 overflowing edges, most of them on met2 under
 the SRAMs' pin edges (r06). Every miss of the whole `signoff` run stands in
-`signoff/pending`. RTL freeze is not declared yet.
+`signoff/pending`, and the whole run ends in `SIGNOFF OPEN`. RTL freeze is not declared yet.
 
 ## Targets
 
