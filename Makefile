@@ -12,6 +12,8 @@ export FLOW_BUILD FLOW_SDC TAPS_PER_BRANCH
 
 OPENROAD := openroad -threads 4 -no_init -exit
 OPENROAD_PYTHON := openroad -python -no_init -exit
+# Detailed routing is most of the run and gets eight threads; every other stage runs on four.
+OPENROAD_ROUTE := openroad -threads 8 -no_init -exit
 SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib
 
@@ -182,7 +184,7 @@ $(STAMPS)/groute.%: $(STAMPS)/cts.$(CTS_KEY) $(SRAM_LEFS)
 	touch $@
 
 $(STAMPS)/route.%: $(STAMPS)/groute.$(ROUTE_KEY)
-	ROUTE_STEP=detail $(OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW_BUILD)/logs/5_3_route.log | grep -E "DRT-0199|ANT-0002|ERROR"
+	ROUTE_STEP=detail $(OPENROAD_ROUTE) flow/route.tcl 2>&1 | tee $(FLOW_BUILD)/logs/5_3_route.log | grep -E "DRT-0199|ANT-0002|ERROR"
 	touch $@
 
 $(STAMPS)/finish.%: $(STAMPS)/route.$(ROUTE_KEY) $(SRAM_LEFS)
@@ -198,3 +200,29 @@ backend-checks: $(STAMPS)/finish.$(FINISH_KEY)
 	DATABASE=$(FLOW_BUILD)/6_final.odb SPEF=$(FINAL_SPEF) $(OPENROAD) scripts/clock_report.tcl
 	DATABASE=$(FLOW_BUILD)/6_final.odb SPEF=$(FINAL_SPEF) $(OPENROAD) scripts/gray_report.tcl
 	DATABASE=$(FLOW_BUILD)/6_final.odb SPEF=$(FINAL_SPEF) $(OPENROAD) scripts/release_path.tcl
+
+# SIGN-OFF
+# Every stage is rebuilt as its keys demand, then the whole sign-off run, then the project's own checks
+# on the final database. Each part runs even when an earlier one misses, and the target fails if any did.
+SIGNOFF_OUT ?= build/signoff/whole
+FINAL_ODB := $(FLOW_BUILD)/6_final.odb
+FINAL_NETLIST := $(FLOW_BUILD)/6_final.v
+CHAIN_FILE := $(FLOW_BUILD)/reports/scan_chains.txt
+
+.PHONY: signoff own-checks
+
+signoff: $(STAMPS)/finish.$(FINISH_KEY)
+	status=0; \
+	signoff run signoff/hebe.toml -j 8 --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+own-checks: $(STAMPS)/finish.$(FINISH_KEY)
+	status=0; \
+	DATABASE=$(FINAL_ODB) SPEF=$(FINAL_SPEF) $(OPENROAD) scripts/clock_report.tcl || status=1; \
+	DATABASE=$(FINAL_ODB) SPEF=$(FINAL_SPEF) $(OPENROAD) scripts/gray_report.tcl || status=1; \
+	DATABASE=$(FINAL_ODB) SPEF=$(FINAL_SPEF) $(OPENROAD) scripts/release_path.tcl || status=1; \
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(FINAL_ODB) || status=1; \
+	$(PYTHON) scripts/scan_shift_sim.py $(FINAL_NETLIST) --chains $(CHAIN_FILE) || status=1; \
+	$(PYTHON) scripts/xprop_sim.py --netlist $(FINAL_NETLIST) || status=1; \
+	exit $$status

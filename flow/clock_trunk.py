@@ -140,6 +140,41 @@ for band, offset in (("north", 2), ("south", -2)):
     add(setting("tap_cell"), f"clock_trunk_{band}_root_tap", channel_x + dbu(12.0), y, "FIRM")
     drivers[band].findITerm("A").connect(root_net)
 
+# Every row of the window gets well taps across the channel, so that the fill put there later sits on a
+# tapped well: a tap every tap_distance at most, on sites that the mux and drivers leave free.
+window_left, window_right = None, None
+for blockage in block.getBlockages():
+    box = blockage.getBBox()
+    if box.xMin() <= channel_x < box.xMax() and box.yMax() == window_bottom:
+        window_left, window_right = box.xMin(), box.xMax()
+if window_left is None:
+    sys.exit("clock_trunk: no channel blockage below the root window")
+tap_master = master(setting("tap_cell"))
+step = dbu(float(setting("tap_distance"))) // 2
+window_taps = 0
+for row in rows:
+    origin_x, origin_y = row.getOrigin()
+    if not (window_bottom <= origin_y and origin_y + row_height <= window_top) \
+            or not row.getBBox().xMin() <= window_left < row.getBBox().xMax():
+        continue
+    taken = [(inst.getBBox().xMin(), inst.getBBox().xMax()) for inst in block.getInsts()
+             if inst.isPlaced() and inst.getBBox().yMin() <= origin_y < inst.getBBox().yMax()
+             and inst.getBBox().xMin() < window_right and window_left < inst.getBBox().xMax()]
+    site = row.getSite().getWidth()
+    row_right = min(window_right, row.getBBox().xMax())
+    x = window_left
+    while x + tap_master.getWidth() <= row_right:
+        if any(left < x + tap_master.getWidth() and x < right for left, right in taken):
+            x += site
+            continue
+        tap = odb.dbInst_create(block, tap_master, f"clock_root_window_tap_{window_taps}")
+        tap.setOrient(row.getOrient())
+        tap.setLocation(origin_x + max(0, (x - origin_x) // site) * site, origin_y)
+        tap.setPlacementStatus("FIRM")
+        taken.append((tap.getBBox().xMin(), tap.getBBox().xMax()))
+        window_taps += 1
+        x += step
+
 # TRUNKS
 # Each band driver runs a met3 trunk to the band's centre, where two spine drivers feed the west and
 # east halves of the spine.
@@ -209,5 +244,5 @@ for name in ("u_axi_clock_mux.multiplexer", "u_lane0_clock_mux.multiplexer", "u_
 with open(f"{build}/reports/trunk_nets.txt", "w") as listing:
     listing.write("\n".join(tap_nets) + "\n")
 counts = {band: sum(len(m) for (b, _), m in groups.items() if b == band) for band in bands}
-print(f"clock_trunk: {len(tap_nets) - 5} tap nets, {len(gates)} gates, free sinks north {counts['north']} south {counts['south']}")
+print(f"clock_trunk: {len(tap_nets) - 5} tap nets, {len(gates)} gates, {window_taps} window taps, free sinks north {counts['north']} south {counts['south']}")
 design.writeDb(f"{build}/5_1_trunk.odb")

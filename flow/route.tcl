@@ -62,7 +62,10 @@ if {$step ne "detail"} {
     # runs on the routed parasitics and the changed nets are routed again afterwards.
     estimate_parasitics -global_routing
     report_slack $reports/global_route_timing_before.txt
+    # The routes' detours lengthen nets beyond the placement estimate, so slew and capacitance are
+    # repaired on the routed parasitics before timing.
     unset_case_analysis [get_ports scan_en]
+    repair_design -slew_margin 20 -cap_margin 20
     repair_timing -setup -hold -hold_margin $hold_margin -repair_tns 100
     set_case_analysis 0 [get_ports scan_en]
     detailed_placement

@@ -43,10 +43,13 @@ set core_aspect 4.0
 set core_margin 10.0                 ;# die edge to core edge, room for pins
 set macro_row {matrix estimates refbins bank0 bank1 bank2 bank3}
 set macro_orient {sky130_sram_2kbyte_1rw1r_32x512_8 R0 sky130_sram_1kbyte_1rw1r_32x256_8 MX}
-set channel_west 30.0
-set channel_gap 15.0
-set channel_gap_min 10.0
-set macro_halo 2.0                   ;# keep-out above and below each macro, for its pin escapes
+# The channels carry the macros' side pins and every net between the bands. At 10.9 and 15 um global
+# routing overflowed 2,194 and 1,261 edges, nearly all where nets had to cross the SRAMs; 20, 30 and
+# 40 um left 157, 43 and 14 (runs/runs.rst, r06 to r10). The row then sets the width.
+set channel_west 50.0
+set channel_gap 40.0
+set channel_gap_min 40.0
+set macro_halo 4.0                   ;# keep-out above and below each macro, for its pin escapes
 set pin_layer_horizontal met3
 set pin_layer_vertical met2
 set lane_span 60.0
@@ -73,7 +76,7 @@ set clock_cluster_diameter 80
 set clock_trunk 1                    ;# 1 builds the core_clk trunks of flow/clock_trunk.py first
 set clock_taps 8                     ;# tap points along each band
 set clock_skew_window 0.45           ;# ns, leaf nets earlier than this behind the latest sink are delayed
-set clock_delay_cell sky130_fd_sc_hd__clkbuf_2
+set clock_delay_cell sky130_fd_sc_hd__clkbuf_8
 set axi_delay_cell sky130_fd_sc_hd__clkdlybuf4s50_2
 set axi_offset_target 0.15           ;# ns, axi_clk mean arrival behind core_clk's
 set balance_rounds 8
@@ -84,7 +87,7 @@ set hold_margin 0.05
 set route_adjustments {met1 0.45 met2 0.1 met3 0.1 met4 0.0}
 set route_congestion_iterations 10   ;# more rounds only detour the critical nets around the channels
 set diode_cell sky130_fd_sc_hd__diode_2
-set route_antenna_repair 0             ;# 1 repairs antennas on the global routes
+set route_antenna_repair 1             ;# 1 repairs antennas on the global routes
 set sram_antenna_gate_area 0.06      ;# um2 on every SRAM input, which its LEF leaves out
 set route_end_iteration 64
 set rc_rules_ss $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre

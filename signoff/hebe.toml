@@ -56,6 +56,11 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "Lockup latches (dlxtn) on the launching flop's clock, one wherever a scan chain passes into another clock domain"
 
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "Every register is a 32-bit word, so the byte offset bits are ignored (doc/interface.rst, AXI4-Lite interface)"
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
