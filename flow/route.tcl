@@ -74,13 +74,6 @@ if {$step ne "detail"} {
     estimate_parasitics -global_routing
     report_slack $reports/global_route_timing_repaired.txt
 
-    # ANTENNAS
-    # Antenna repair reroutes incrementally after each round of diodes, which does not finish while the
-    # channels overflow. It runs only when route_antenna_repair is set.
-    if {$route_antenna_repair} {
-        repair_antennas $diode_cell -iterations 5 -ratio_margin 30
-        check_placement -verbose
-    }
     global_connect
 
     estimate_parasitics -global_routing
@@ -95,5 +88,18 @@ if {$step ne "detail"} {
 # DETAILED ROUTE
 detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $route_end_iteration \
     -save_guide_updates -verbose 1
+write_db $build/5_3_detail.odb
+
+# ANTENNAS
+# Diodes go in after detailed routing: inserted on the global routes, their incremental reroute stopped
+# on the few overflowed edges at the macros' pin mouths (GRT-0232). Each round is followed by an
+# incremental detailed route.
+for {set round 0} {$round < $route_antenna_rounds} {incr round} {
+    if {![repair_antennas $diode_cell -iterations 1 -ratio_margin 30]} {
+        break
+    }
+    detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $route_end_iteration -save_guide_updates -verbose 1
+}
+puts "antenna repair: $round rounds"
 check_antennas -report_file $reports/route_antennas.rpt
 write_db $build/5_route.odb

@@ -18,9 +18,14 @@ r04   555ac40     placement        +0.003    0          +0.084    n/a       n/a 
 r05   before cb1d routed, GDS      -1.519    -108.1     -0.081    1,948     1,268 2,351,765      ``r05_first_routed_pass.rst``
 r06   555ac40     global route     -0.066    -0.066     +0.045    2,194     n/a   see record     ``r06_current_rtl_global_route.rst``
 r07   555ac40+    global route     -0.078    -0.133     +0.028    1,261     n/a   see record     ``r06_current_rtl_global_route.rst``
+r08   718bb24*    global route     -0.021    -0.060     +0.055    157       n/a   see record     ``r08_channel_width.rst``
+r09   718bb24*    global route     -0.048    -0.090     +0.055    43        n/a   see record     ``r08_channel_width.rst``
+r10   718bb24*    global route     -0.047    -0.139     +0.057    14        n/a   see record     ``r08_channel_width.rst``
 ===== =========== ================ ========= ========== ========= ========= ===== ============== ===========================
 
 r01, r02 and r05 were built with ``TAPS_PER_BRANCH`` = 4, the others with 3.
-r07 is r06 with the narrowest macro channel set to 15 um.
+r07 is r06 with the narrowest macro channel set to 15 um. r08, r09 and r10 have
+20, 30 and 40 um channels; they ran the flow of 718bb24 (marked ``*``) before
+it added the repair margins and the antenna step at global route.
 The area is the design area that OpenROAD reports after repair (standard
 cells and macros) in a core of 4,476 x 1,121 um.
