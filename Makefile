@@ -153,17 +153,19 @@ ci:
 # CLOCK TREE, ROUTING AND FINISHING
 CTS_KEY := $(call key,$(GLOBAL_KEY) $(call hash,flow/cts.tcl flow/clock_trunk.py) $(call settings,CLOCK TREE))
 ROUTE_KEY := $(call key,$(CTS_KEY) $(call hash,flow/route.tcl) $(call settings,ROUTING))
-FINISH_KEY := $(call key,$(ROUTE_KEY) $(call hash,flow/finish.tcl flow/gds.py) $(call settings,FINISHING))
+ECO_KEY := $(call key,$(ROUTE_KEY) $(call hash,flow/eco.tcl flow/extract.tcl))
+FINISH_KEY := $(call key,$(ECO_KEY) $(call hash,flow/finish.tcl flow/gds.py) $(call settings,FINISHING))
 SRAM_LEF_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef
 GATE_AREA = $(shell awk '/^set sram_antenna_gate_area/ {print $$3}' flow/settings.tcl)
 SRAM_LEFS := $(foreach sram,$(SRAMS),$(FLOW_BUILD)/lef/$(sram).lef)
 FINAL_SPEF := $(FLOW_BUILD)/6_final_ss.spef
 
-.PHONY: cts global-route route finish gds final-image backend-checks
+.PHONY: cts global-route route eco finish gds final-image backend-checks
 
 cts: $(STAMPS)/cts.$(CTS_KEY)
 global-route: $(STAMPS)/groute.$(ROUTE_KEY)
 route: $(STAMPS)/route.$(ROUTE_KEY)
+eco: $(STAMPS)/eco.$(ECO_KEY)
 finish: $(STAMPS)/finish.$(FINISH_KEY)
 gds: finish
 
@@ -187,7 +189,13 @@ $(STAMPS)/route.%: $(STAMPS)/groute.$(ROUTE_KEY)
 	ROUTE_STEP=detail $(OPENROAD_ROUTE) flow/route.tcl 2>&1 | tee $(FLOW_BUILD)/logs/5_3_route.log | grep -E "DRT-0199|ANT-0002|ERROR"
 	touch $@
 
-$(STAMPS)/finish.%: $(STAMPS)/route.$(ROUTE_KEY) $(SRAM_LEFS)
+# The ECO repairs on the routed database's own extraction, made in a session of its own.
+$(STAMPS)/eco.%: $(STAMPS)/route.$(ROUTE_KEY)
+	DATABASE=$(FLOW_BUILD)/5_route.odb TAG=5_4_eco_before $(OPENROAD) flow/extract.tcl > $(FLOW_BUILD)/logs/5_4_extract.log 2>&1
+	$(OPENROAD_ROUTE) flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/logs/5_4_eco.log | grep -E "^(ss|ff) |^eco|DRT-0199|ERROR"
+	touch $@
+
+$(STAMPS)/finish.%: $(STAMPS)/eco.$(ECO_KEY) $(SRAM_LEFS)
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(FLOW_BUILD)/logs/6_finish.log | grep -E "^(ss|ff) |ERROR"
 	$(PYTHON_EXE) flow/gds.py 2>&1 | tee $(FLOW_BUILD)/logs/6_gds.log | grep "^gds"
 	touch $@

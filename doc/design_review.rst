@@ -36,7 +36,7 @@ yet.
        frame, with estimates reads on even and writes on odd cycles. The SRAM
        wrappers assert one request per port and cycle.
      - bench run ``workload`` against the bit-exact model at the built
-       ``TAPS_PER_BRANCH`` and ``make bench-taps3`` at the other value, with the
+       ``TAPS_PER_BRANCH`` and ``make bench-taps4`` at the other value, with the
        port assertion live
    * - D3
      - With 4 words of skew, a write side that judges full from the late read

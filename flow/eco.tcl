@@ -1,0 +1,133 @@
+source flow/settings.tcl
+set build $::env(FLOW_BUILD)
+set reports $build/reports
+
+# ECO ON THE ROUTED DATABASE
+# Timing and electrical misses that are left after detailed routing are repaired on the extracted
+# parasitics of the routed database. Only new and resized cells move, only the nets whose pins changed
+# are routed again, and the antenna rounds of the route stage follow.
+
+# DESIGN AND CORNERS
+define_corners ss ff
+read_liberty -corner ss $lib_ss
+read_liberty -corner ff $lib_ff
+foreach master $sram_masters {
+    read_liberty -corner ss $build/lib/$master.lib
+    read_liberty -corner ff $build/lib/${master}_fast.lib
+}
+read_db $build/5_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+set_dont_use $dont_use
+set_wire_rc -signal -layer met2
+set_wire_rc -clock -layer met3
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $conb_padding -right $conb_padding
+
+# The route stage gave the SRAM inputs their gate area in its own session; the database keeps it, and
+# this is checked, so that antenna repair here sees the same nets.
+foreach name $sram_masters {
+    foreach mterm [[[ord::get_db] findMaster $name] getMTerms] {
+        if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL" && ![$mterm hasDefaultAntennaModel]} {
+            [$mterm createDefaultAntennaModel] addGateAreaEntry $sram_antenna_gate_area NULL
+        }
+    }
+}
+
+proc report_slack {path} {
+    set summary [open $path w]
+    foreach scene {ss ff} {
+        foreach side {max min} {
+            set worst [sta::worst_slack_scene [sta::find_scene $scene] $side]
+            set total [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] $side]
+            puts $summary [format "%-3s %-4s worst %8.3f ns  total %10.3f ns" $scene $side [expr {$worst * 1e9}] [expr {$total * 1e9}]]
+        }
+    }
+    close $summary
+    puts [exec cat $path]
+}
+
+# A net's signature: its pins with their cells' masters and places. A net whose signature changes
+# through the repair loses its detailed wires.
+proc signatures {} {
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+        }
+        dict set found [$net getName] [lsort $pins]
+    }
+    return $found
+}
+
+# The parasitics come from flow/extract.tcl, run on 5_route.odb just before this session.
+foreach scene {ss ff} {
+    read_spef -corner $scene $build/5_4_eco_before_$scene.spef
+}
+report_slack $reports/eco_timing_before.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical_before.txt
+
+set block [ord::get_db_block]
+set before [signatures]
+set masters {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# REPAIR
+remove_fillers
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -hold -hold_margin $hold_margin -repair_tns 100
+set_case_analysis 0 [get_ports scan_en]
+
+# Unchanged cells are locked while the new and resized ones are legalized.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+        && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set after [signatures]
+set rerouted 0
+dict for {name pins} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr rerouted
+    }
+}
+puts "eco: $rerouted nets changed and routed again"
+global_route -end_incremental
+detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $route_end_iteration -save_guide_updates -verbose 1
+
+# ANTENNAS, AS IN THE ROUTE STAGE
+for {set round 0} {$round < $route_antenna_rounds} {incr round} {
+    if {![repair_antennas $diode_cell -iterations 1 -ratio_margin 30]} {
+        break
+    }
+    detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $route_end_iteration -save_guide_updates -verbose 1
+}
+puts "eco antenna repair: $round rounds"
+check_antennas -report_file $reports/eco_antennas.rpt
+global_connect
+write_db $build/5_4_eco.odb
