@@ -80,9 +80,26 @@ if len(placed) == len(row_order):
     east_width = min(channels[-1][1] - channels[-1][0], min(right - left for left, right in channels[1:-1]))
     keep_outs = [(left, row_bottom, right, row_top) for left, right in channels[:-1]]
     keep_outs.append((channels[-1][0], row_bottom, channels[-1][0] + east_width, row_top))
-    for left, bottom, right, top in keep_outs:
-        covered = any(box.xMin() <= left and box.xMax() >= right and box.yMin() <= bottom and box.yMax() >= top for box in blockages)
-        check(covered, f"channel {microns(left):.1f}..{microns(right):.1f} um has no placement blockage over the row")
+    # From the clock tree stage on, the west channel has a window of at most eight rows at mid-height
+    # for the root clock multiplexer, its band drivers and their taps; the rest stays blocked.
+    windows = []
+    for index, (left, bottom, right, top) in enumerate(keep_outs):
+        spans = sorted((max(box.yMin(), bottom), min(box.yMax(), top)) for box in blockages
+                       if box.xMin() <= left and box.xMax() >= right and box.yMax() > bottom and box.yMin() < top)
+        gaps, reach = [], bottom
+        for low, high in spans:
+            if low > reach:
+                gaps.append((reach, low))
+            reach = max(reach, high)
+        if reach < top:
+            gaps.append((reach, top))
+        window = (index == 0 and len(gaps) == 1 and gaps[0][1] - gaps[0][0] <= 8 * row_height * scale + 1
+                  and gaps[0][0] < middle < gaps[0][1])
+        if window:
+            windows.append((left, gaps[0][0], right, gaps[0][1]))
+            notes.append(f"root clock window of {microns(gaps[0][1] - gaps[0][0]):.2f} um in the west channel")
+        else:
+            check(not gaps, f"channel {microns(left):.1f}..{microns(right):.1f} um has no placement blockage over the row")
     intruders = []
     for inst in block.getInsts():
         if inst.getMaster().isBlock() or not inst.isPlaced():
@@ -90,7 +107,8 @@ if len(placed) == len(row_order):
         # Centres, because a globally placed cell may still overlap a keep-out's edge.
         box = inst.getBBox()
         x, y = (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
-        if any(left < x < right and bottom < y < top for left, bottom, right, top in keep_outs):
+        if any(left < x < right and bottom < y < top for left, bottom, right, top in keep_outs) \
+                and not any(left < x < right and bottom < y < top for left, bottom, right, top in windows):
             intruders.append(inst.getName())
     # Global placement may leave a few cells in a keep-out, which legalization then moves out.
     sites = [row.getSite().getWidth() for row in block.getRows()][:1] or [1]
@@ -105,8 +123,11 @@ if len(placed) == len(row_order):
 # OUTLINE AND UTILIZATION
 aspect = number("core_aspect")
 check(abs(core_height - core_width / aspect) <= row_height, f"core {core_width:.1f} x {core_height:.1f} um is not {aspect:g}:1")
+# Fill and decap cells of the finished layout are no part of the design's area.
+fill = set(setting("fill_cells").split()) | {"sky130_fd_sc_hd__fill_4", "sky130_fd_sc_hd__fill_8"}
 cell_area = sum(microns(inst.getMaster().getWidth()) * microns(inst.getMaster().getHeight())
-                for inst in block.getInsts() if not inst.getMaster().isBlock())
+                for inst in block.getInsts()
+                if not inst.getMaster().isBlock() and inst.getMaster().getName() not in fill)
 macro_area = sum(microns(inst.getBBox().getDX()) * microns(inst.getBBox().getDY()) for inst in macros.values())
 utilization = (cell_area + macro_area) / (core_width * core_height)
 row_tight = sum(microns(inst.getBBox().getDX()) for inst in macros.values()) + number("channel_west") + len(row_order) * number("channel_gap_min")
