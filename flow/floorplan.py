@@ -95,9 +95,26 @@ for inst in macros.values():
     odb.dbBlockage_create(block, box.xMin(), box.yMax(), box.xMax(), box.yMax() + halo)
 
 # ROWS AND TAPS
-# Rows stay across the channels, so that the grid's rails and straps still join the two bands there,
-# but the taps that land in a channel are removed.
+# A channel holds no cell, so its row pieces are removed: left in, they would get fill on wells with no
+# tap. The exception is the window of eight rows at the middle of the macro row in the west channel,
+# where flow/clock_trunk.py puts the root clock multiplexer, its band drivers and their taps; it
+# computes the same window. The taps that land in a channel are removed.
 design.evalTclString(f"cut_rows -halo_width_x 0 -halo_width_y {number('macro_halo')}")
+row_height = dbu(number("row_height"))
+window_bottom = (row_bottom + row_top) // 2 - 4 * row_height
+window_top = (row_bottom + row_top) // 2 + 4 * row_height
+west_left, west_right = channels[0]
+removed = 0
+for row in list(block.getRows()):
+    box = row.getBBox()
+    in_window = west_left <= box.xMin() and box.xMax() <= west_right and window_bottom <= box.yMin() \
+        and box.yMax() <= window_top
+    if in_window:
+        continue
+    if any(left <= box.xMin() and box.xMax() <= right and row_bottom - halo <= box.yMin() and box.yMax() <= row_top + halo
+           for left, right in channels):
+        odb.dbRow_destroy(row)
+        removed += 1
 design.evalTclString(f"tapcell -distance {number('tap_distance')} -tapcell_master {setting('tap_cell')}")
 keep_outs = [blockage.getBBox() for blockage in block.getBlockages()]
 for inst in list(block.getInsts()):
@@ -172,4 +189,5 @@ if unplaced:
     sys.exit(f"floorplan: no side for {' '.join(unplaced)}")
 
 design.writeDb(f"{build}/2_floorplan.odb")
-print(f"floorplan: channels {gap:.2f} um, row from {microns(row_bottom):.2f} to {microns(row_top):.2f} um")
+print(f"floorplan: channels {gap:.2f} um, row from {microns(row_bottom):.2f} to {microns(row_top):.2f} um, "
+      f"{removed} row pieces removed from the channels")
