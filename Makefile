@@ -98,10 +98,11 @@ $(STAMPS)/place.%: $(STAMPS)/global.$(GLOBAL_KEY)
 image: $(STAMPS)/place.$(GLOBAL_KEY)
 	$(PYTHON_EXE) flow/image.py $(FLOW_BUILD)/4_place.def $(FLOW_BUILD)/layout.png
 
-# RUDY comes from the GUI's heat map, which runs offscreen.
+# RUDY comes from the GUI's heat map, which runs offscreen. The picture adds the global route's overflow where it has run.
 congestion: $(STAMPS)/place.$(GLOBAL_KEY)
 	QT_QPA_PLATFORM=offscreen openroad -no_init -gui flow/congestion.tcl > $(FLOW_BUILD)/logs/congestion.log 2>&1
 	$(PYTHON) flow/congestion.py $(FLOW_BUILD)
+	$(PYTHON_EXE) flow/congestion_image.py $(FLOW_BUILD) $(FLOW_BUILD)/congestion.png
 
 # CHECKS
 # CI goes on to the legal, stitched placement, which is what the tap and exception checks need.

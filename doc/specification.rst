@@ -417,13 +417,23 @@ The core size follows from 46% utilization at 4:1:
 - macros: 5 x 284,538 + 2 x 190,713 = 1,804,117 um2;
 - core area at 46%: (428,602 + 1,804,117) / 0.46 = 4.85 mm2, or 4.97 mm2 with
   the taps (1.6% of the row area), which gives a 4:1 core 4,457 um wide;
-- the row needs 3,415.5 + 959.6 = 4,375.1 um of macros, a 30 um channel at the
-  west end and six gaps, so 4,475 um with 10 um gaps.
+- the row needs 3,415.5 + 959.6 = 4,375.1 um of macros, a channel at the west
+  end and seven more (six between the macros, one at the east end).
 
-The row sets the width. The core is 4,476 x 1,121 um (3.99:1), the gaps are
-10.9 um and the placed utilization is 45.7%, just under the 46% target. The
-north and south bands take about 350 um each. No cells are placed in the
-channels, which carry placement blockages.
+With 10.9 um channels the row fitted the 46% strip (4,476 x 1,121 um), but
+global routing overflowed 2,194 edges: the SRAMs obstruct met1 to met4 over
+their whole area, so every net between the bands and every side pin of a
+macro must pass a channel. At 15, 20, 30 and 40 um the overflow fell to 1,261,
+157, 43 and 14 edges (runs r07 to r10). The channels are therefore 40 um, and
+50 um at the west end, where the root clock multiplexer and the AXI and scan
+pins sit. The row, 4,705 um, sets the width: the core is 4,706 x 1,178 um
+(4.0:1) and the die 4,726 x 1,198 um, and utilization is about 42% against the
+46% target, a listed miss. A 46% strip at 4:1 would have a 4,457 x 1,114 um
+core. No cells are placed in the channels: they carry placement blockages over
+the height of the row, and their row pieces are removed, except an eight-row
+window at mid-height in the west channel for the root clock multiplexer, its
+band drivers and their well taps. A 4 um keep-out runs along the macros' pin
+edges (their top and bottom), where the met4 pins drop to the cells.
 
 =========== =========================================================================
 band        contents
