@@ -5,7 +5,8 @@ set reports $build/reports
 # ECO ON THE ROUTED DATABASE
 # Timing and electrical misses that are left after detailed routing are repaired on the extracted
 # parasitics of the routed database. Only new and resized cells move, only the nets whose pins changed
-# are routed again, and the antenna rounds of the route stage follow.
+# are routed again. The antenna diodes go in here too, after the repair, so that each round of
+# incremental detailed routing serves both.
 
 # DESIGN AND CORNERS
 define_corners ss ff
@@ -120,7 +121,8 @@ puts "eco: $rerouted nets changed and routed again"
 global_route -end_incremental
 detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $route_end_iteration -save_guide_updates -verbose 1
 
-# ANTENNAS, AS IN THE ROUTE STAGE
+# ANTENNAS
+# Each round of diodes is followed by an incremental detailed route.
 for {set round 0} {$round < $route_antenna_rounds} {incr round} {
     if {![repair_antennas $diode_cell -iterations 1 -ratio_margin 30]} {
         break

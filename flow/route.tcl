@@ -88,18 +88,5 @@ if {$step ne "detail"} {
 # DETAILED ROUTE
 detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $route_end_iteration \
     -save_guide_updates -verbose 1
-write_db $build/5_3_detail.odb
-
-# ANTENNAS
-# Diodes go in after detailed routing: inserted on the global routes, their incremental reroute stopped
-# on the few overflowed edges at the macros' pin mouths (GRT-0232). Each round is followed by an
-# incremental detailed route.
-for {set round 0} {$round < $route_antenna_rounds} {incr round} {
-    if {![repair_antennas $diode_cell -iterations 1 -ratio_margin 30]} {
-        break
-    }
-    detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $route_end_iteration -save_guide_updates -verbose 1
-}
-puts "antenna repair: $round rounds"
 check_antennas -report_file $reports/route_antennas.rpt
 write_db $build/5_route.odb

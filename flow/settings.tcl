@@ -87,7 +87,7 @@ set hold_margin 0.05
 set route_adjustments {met1 0.45 met2 0.1 met3 0.1 met4 0.0}
 set route_congestion_iterations 10   ;# more rounds only detour the critical nets around the channels
 set diode_cell sky130_fd_sc_hd__diode_2
-set route_antenna_rounds 3            ;# rounds of diode insertion after detailed routing
+set route_antenna_rounds 3            ;# rounds of diode insertion in the ECO stage, after the repair
 set sram_antenna_gate_area 0.06      ;# um2 on every SRAM input, which its LEF leaves out
 set route_end_iteration 64
 set rc_rules_ss $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
