@@ -50,6 +50,57 @@ proc report_slack {path} {
     puts [exec cat $path]
 }
 
+# Detailed routing on the patched database can stop on a pin that has lost every access point
+# (DRT-1231), on nets that the repair did not touch. The wires of every net within 5 um of that pin's
+# cell are then destroyed and the routing runs again. The pin is read from this stage's log, which the
+# flow names in ECO_LOG.
+proc route_eco {} {
+    global reports route_end_iteration
+    set block [ord::get_db_block]
+    set margin [expr {5 * [$block getDbUnitsPerMicron]}]
+    for {set attempt 0} {$attempt < 8} {incr attempt} {
+        if {![catch {detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $route_end_iteration \
+                         -save_guide_updates -verbose 1} message]} {
+            return
+        }
+        set log [open $::env(ECO_LOG)]
+        set found [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]]
+        close $log
+        if {$found eq ""} {
+            error "eco: detailed routing stopped: $message"
+        }
+        set pin [lindex $found end]
+        set name [string range $pin 0 [expr {[string last "/" $pin] - 1}]]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {"\\" ""} $name]]
+        }
+        if {$inst eq "NULL"} {
+            error "eco: no instance $name for the pin without access"
+        }
+        set box [$inst getBBox]
+        set nets {}
+        foreach other [$block getInsts] {
+            set near [$other getBBox]
+            if {[$near xMax] < [$box xMin] - $margin || [$near xMin] > [$box xMax] + $margin
+                || [$near yMax] < [$box yMin] - $margin || [$near yMin] > [$box yMax] + $margin} {
+                continue
+            }
+            foreach iterm [$other getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                    dict set nets [$net getName] $net
+                }
+            }
+        }
+        dict for {name net} $nets {
+            odb::dbWire_destroy [$net getWire]
+        }
+        puts "eco: $pin had no access point; wires of [dict size $nets] nets near it destroyed, routing again"
+    }
+    error "eco: detailed routing failed in 8 attempts"
+}
+
 # A net's signature: its pins with their cells' masters and places. A net whose signature changes
 # through the repair loses its detailed wires.
 proc signatures {} {
@@ -119,7 +170,7 @@ dict for {name pins} $after {
 }
 puts "eco: $rerouted nets changed and routed again"
 global_route -end_incremental
-detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $route_end_iteration -save_guide_updates -verbose 1
+route_eco
 
 # ANTENNAS
 # Each round of diodes is followed by an incremental detailed route.
@@ -127,7 +178,7 @@ for {set round 0} {$round < $route_antenna_rounds} {incr round} {
     if {![repair_antennas $diode_cell -iterations 1 -ratio_margin 30]} {
         break
     }
-    detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $route_end_iteration -save_guide_updates -verbose 1
+    route_eco
 }
 puts "eco antenna repair: $round rounds"
 check_antennas -report_file $reports/eco_antennas.rpt
