@@ -193,7 +193,12 @@ $(STAMPS)/route.%: $(STAMPS)/groute.$(ROUTE_KEY)
 # The ECO repairs on the routed database's own extraction, made in a session of its own.
 $(STAMPS)/eco.%: $(STAMPS)/route.$(ROUTE_KEY)
 	DATABASE=$(FLOW_BUILD)/5_route.odb TAG=5_4_eco_before $(OPENROAD) flow/extract.tcl > $(FLOW_BUILD)/logs/5_4_extract.log 2>&1
-	ECO_LOG=$(FLOW_BUILD)/logs/5_4_eco.log $(OPENROAD_ROUTE) flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/logs/5_4_eco.log | grep -E "^(ss|ff) |^eco|DRT-0199|ERROR"
+	rm -f $(FLOW_BUILD)/reports/eco_retry.txt
+	for attempt in 1 2 3 4 5; do \
+	    ECO_LOG=$(FLOW_BUILD)/logs/5_4_eco.log $(OPENROAD_ROUTE) flow/eco.tcl > $(FLOW_BUILD)/logs/5_4_eco.log 2>&1; \
+	    status=$$?; grep -E "^(ss|ff) |^eco|ERROR" $(FLOW_BUILD)/logs/5_4_eco.log; \
+	    [ $$status -eq 3 ] || exit $$status; \
+	done; exit 1
 	touch $@
 
 $(STAMPS)/finish.%: $(STAMPS)/eco.$(ECO_KEY) $(SRAM_LEFS)

@@ -51,54 +51,62 @@ proc report_slack {path} {
 }
 
 # Detailed routing on the patched database can stop on a pin that has lost every access point
-# (DRT-1231), on nets that the repair did not touch. The wires of every net within 5 um of that pin's
-# cell are then destroyed and the routing runs again. The pin is read from this stage's log, which the
-# flow names in ECO_LOG.
-proc route_eco {} {
-    global reports route_end_iteration
+# (DRT-1231), on nets that the repair did not touch, and a second routing in the same session keeps the
+# broken state. The pin is then added to eco_retry.txt and the stage exits with code 3, and the flow
+# runs it again: the repair repeats exactly, and the wires of every net within 5 um of each listed
+# pin's cell are destroyed with the changed ones. The pin is read from this stage's log (ECO_LOG).
+set retry_file $build/reports/eco_retry.txt
+set retry_pins [expr {[file exists $retry_file] ? [split [string trim [exec cat $retry_file]] "\n"] : {}}]
+
+proc destroy_near {pin} {
     set block [ord::get_db_block]
     set margin [expr {5 * [$block getDbUnitsPerMicron]}]
-    for {set attempt 0} {$attempt < 8} {incr attempt} {
-        if {![catch {detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $route_end_iteration \
-                         -save_guide_updates -verbose 1} message]} {
-            return
-        }
-        set log [open $::env(ECO_LOG)]
-        set found [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]]
-        close $log
-        if {$found eq ""} {
-            error "eco: detailed routing stopped: $message"
-        }
-        set pin [lindex $found end]
-        set name [string range $pin 0 [expr {[string last "/" $pin] - 1}]]
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} {
-            set inst [$block findInst [string map {"\\" ""} $name]]
-        }
-        if {$inst eq "NULL"} {
-            error "eco: no instance $name for the pin without access"
-        }
-        set box [$inst getBBox]
-        set nets {}
-        foreach other [$block getInsts] {
-            set near [$other getBBox]
-            if {[$near xMax] < [$box xMin] - $margin || [$near xMin] > [$box xMax] + $margin
-                || [$near yMax] < [$box yMin] - $margin || [$near yMin] > [$box yMax] + $margin} {
-                continue
-            }
-            foreach iterm [$other getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                    dict set nets [$net getName] $net
-                }
-            }
-        }
-        dict for {name net} $nets {
-            odb::dbWire_destroy [$net getWire]
-        }
-        puts "eco: $pin had no access point; wires of [dict size $nets] nets near it destroyed, routing again"
+    set name [string range $pin 0 [expr {[string last "/" $pin] - 1}]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {"\\" ""} $name]]
     }
-    error "eco: detailed routing failed in 8 attempts"
+    if {$inst eq "NULL"} {
+        error "eco: no instance $name for the pin without access"
+    }
+    set box [$inst getBBox]
+    set nets {}
+    foreach other [$block getInsts] {
+        set near [$other getBBox]
+        if {[$near xMax] < [$box xMin] - $margin || [$near xMin] > [$box xMax] + $margin
+            || [$near yMax] < [$box yMin] - $margin || [$near yMin] > [$box yMax] + $margin} {
+            continue
+        }
+        foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $nets {
+        odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco: wires of [dict size $nets] nets near $pin destroyed"
+}
+
+proc route_eco {} {
+    global reports route_end_iteration retry_file
+    if {![catch {detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $route_end_iteration \
+                     -save_guide_updates -verbose 1} message]} {
+        return
+    }
+    set log [open $::env(ECO_LOG)]
+    set found [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]]
+    close $log
+    if {$found eq ""} {
+        error "eco: detailed routing stopped: $message"
+    }
+    set listing [open $retry_file a]
+    puts $listing [lindex $found end]
+    close $listing
+    puts "eco: [lindex $found end] has no access point; listed for the next attempt"
+    exit 3
 }
 
 # A net's signature: its pins with their cells' masters and places. A net whose signature changes
@@ -169,6 +177,9 @@ dict for {name pins} $after {
     }
 }
 puts "eco: $rerouted nets changed and routed again"
+foreach pin $retry_pins {
+    destroy_near $pin
+}
 global_route -end_incremental
 route_eco
 
