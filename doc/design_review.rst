@@ -92,9 +92,12 @@ yet.
      - The macro row (4,475 to 4,510 um) is wider than the 46% strip at 4:1.
      - minor
      - The width comes from the measured area, the channels go toward 10 um, and
-       any utilization or area miss is listed with its figure.
-     - ``scripts/check_floorplan.py`` in CI and run r01 (the row sets the
-       width: 4,476 x 1,121 um core, 46.6% placed utilization)
+       any utilization or area miss is listed with its figure. Global routing
+       then showed that 10.9 um channels overflow (r06), so they are 40 um
+       (r10): the row sets the width at 4,706 um and utilization is 42.2%,
+       a listed miss.
+     - ``scripts/check_floorplan.py`` in CI (placement) and in ``make
+       own-checks`` (final database); runs r01 and r06 to r10
    * - D10
      - A local ``axi_clk`` tree forces hold buffers on every 2:1 bit.
      - minor

@@ -15,6 +15,24 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
+# NAMES
+# A register that drives an output port through its buffer carries the port's name, and so does the
+# port's net. In a SPEF the net's inner nodes (NAME:N) then read as pins of that register, so they are
+# lost. Such registers take the suffix _reg, a renaming that the equivalence checks allow.
+set block [ord::get_db_block]
+set renamed 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    foreach candidate [lsort -unique [list $name [string map {"\[" "\\\[" "\]" "\\\]"} $name]]] {
+        set inst [$block findInst $candidate]
+        if {$inst ne "NULL"} {
+            $inst rename "${candidate}_reg"
+            incr renamed
+        }
+    }
+}
+puts "names: $renamed registers named after a port take the suffix _reg"
+
 # FILL
 # Decap goes in ahead of the plain fill. Both go in after routing, on sites that the router left free.
 filler_placement $fill_cells
