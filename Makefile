@@ -190,15 +190,23 @@ $(STAMPS)/route.%: $(STAMPS)/groute.$(ROUTE_KEY)
 	ROUTE_STEP=detail $(OPENROAD_ROUTE) flow/route.tcl 2>&1 | tee $(FLOW_BUILD)/logs/5_3_route.log | grep -E "DRT-0199|ANT-0002|ERROR"
 	touch $@
 
-# The ECO repairs on the routed database's own extraction, made in a session of its own.
+# The ECO repairs on the routed database's own extraction, made in a session of its own, in two rounds:
+# the second judges the antenna diodes that the first put in.
 $(STAMPS)/eco.%: $(STAMPS)/route.$(ROUTE_KEY)
-	DATABASE=$(FLOW_BUILD)/5_route.odb TAG=5_4_eco_before $(OPENROAD) flow/extract.tcl > $(FLOW_BUILD)/logs/5_4_extract.log 2>&1
-	rm -f $(FLOW_BUILD)/reports/eco_retry.txt
-	for attempt in 1 2 3 4 5; do \
-	    ECO_LOG=$(FLOW_BUILD)/logs/5_4_eco.log $(OPENROAD_ROUTE) flow/eco.tcl > $(FLOW_BUILD)/logs/5_4_eco.log 2>&1; \
-	    status=$$?; grep -E "^(ss|ff) |^eco|ERROR" $(FLOW_BUILD)/logs/5_4_eco.log; \
-	    [ $$status -eq 3 ] || exit $$status; \
-	done; exit 1
+	rm -f $(FLOW_BUILD)/reports/eco_retry_*.txt
+	for round in 1 2; do \
+	    input=$$( [ $$round -eq 1 ] && echo 5_route || echo 5_4_eco ); \
+	    output=$$( [ $$round -eq 1 ] && echo 5_4_eco || echo 5_5_eco ); \
+	    DATABASE=$(FLOW_BUILD)/$$input.odb TAG=$${output}_before $(OPENROAD) flow/extract.tcl \
+	        > $(FLOW_BUILD)/logs/5_$${round}_extract.log 2>&1 || exit 1; \
+	    for attempt in 1 2 3 4 5; do \
+	        ECO_ROUND=$$round ECO_LOG=$(FLOW_BUILD)/logs/$${output}.log $(OPENROAD_ROUTE) flow/eco.tcl \
+	            > $(FLOW_BUILD)/logs/$${output}.log 2>&1; \
+	        status=$$?; grep -E "^(ss|ff) |^eco|ERROR" $(FLOW_BUILD)/logs/$${output}.log; \
+	        [ $$status -eq 3 ] || break; \
+	    done; \
+	    [ $$status -eq 0 ] || exit 1; \
+	done
 	touch $@
 
 $(STAMPS)/finish.%: $(STAMPS)/eco.$(ECO_KEY) $(SRAM_LEFS)

@@ -16,7 +16,12 @@ foreach master $sram_masters {
     read_liberty -corner ss $build/lib/$master.lib
     read_liberty -corner ff $build/lib/${master}_fast.lib
 }
-read_db $build/5_route.odb
+# Round 1 repairs the routed database, round 2 the database of round 1, whose antenna diodes load
+# nets that round 1 judged without them.
+set round_number [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set eco_in [dict get {1 5_route 2 5_4_eco} $round_number]
+set eco_out [dict get {1 5_4_eco 2 5_5_eco} $round_number]
+read_db $build/$eco_in.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
@@ -55,7 +60,7 @@ proc report_slack {path} {
 # broken state. The pin is then added to eco_retry.txt and the stage exits with code 3, and the flow
 # runs it again: the repair repeats exactly, and the wires of every net within 5 um of each listed
 # pin's cell are destroyed with the changed ones. The pin is read from this stage's log (ECO_LOG).
-set retry_file $build/reports/eco_retry.txt
+set retry_file $build/reports/eco_retry_$round_number.txt
 set retry_pins [expr {[file exists $retry_file] ? [split [string trim [exec cat $retry_file]] "\n"] : {}}]
 
 proc destroy_near {pin} {
@@ -91,8 +96,8 @@ proc destroy_near {pin} {
 }
 
 proc route_eco {} {
-    global reports route_end_iteration retry_file
-    if {![catch {detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $route_end_iteration \
+    global reports route_end_iteration retry_file round_number
+    if {![catch {detailed_route -output_drc $reports/eco${round_number}_drc.rpt -droute_end_iter $route_end_iteration \
                      -save_guide_updates -verbose 1} message]} {
         return
     }
@@ -127,12 +132,12 @@ proc signatures {} {
     return $found
 }
 
-# The parasitics come from flow/extract.tcl, run on 5_route.odb just before this session.
+# The parasitics come from flow/extract.tcl, run on the input database just before this session.
 foreach scene {ss ff} {
-    read_spef -corner $scene $build/5_4_eco_before_$scene.spef
+    read_spef -corner $scene $build/${eco_out}_before_$scene.spef
 }
-report_slack $reports/eco_timing_before.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical_before.txt
+report_slack $reports/eco${round_number}_timing_before.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco${round_number}_electrical_before.txt
 
 set block [ord::get_db_block]
 set before [signatures]
@@ -163,7 +168,13 @@ detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
-check_placement -verbose
+# Locked neighbours can leave a new cell inside a tie cell's padding. Then every cell is legalized
+# again; the cells that move are caught by the net signatures below.
+if {[catch {check_placement -verbose}]} {
+    puts "eco: legalization around locked cells broke a placement rule; legalizing again with every cell free"
+    detailed_placement
+    check_placement -verbose
+}
 
 set after [signatures]
 set rerouted 0
@@ -192,6 +203,6 @@ for {set round 0} {$round < $route_antenna_rounds} {incr round} {
     route_eco
 }
 puts "eco antenna repair: $round rounds"
-check_antennas -report_file $reports/eco_antennas.rpt
+check_antennas -report_file $reports/eco${round_number}_antennas.rpt
 global_connect
-write_db $build/5_4_eco.odb
+write_db $build/$eco_out.odb
