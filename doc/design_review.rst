@@ -65,9 +65,8 @@ yet.
        multiplexer after the synchronizer, and synchronizer flops stay off the
        chains.
      - ``scripts/scan_shift_sim.py`` (0011 flush through all eight chains) on
-       the final netlist of r12 (``make own-checks``), and the ``crossings``
-       check of the whole sign-off run on r12, which finds no chain ending on a
-       synchronizer's first stage
+       the final netlist of r13 (``make own-checks``), and the ``crossings``
+       check of the whole sign-off run on r13, which passes
    * - D6
      - An AXI reset edge close to a core edge lets the core capture a half
        cleared request of the timed 2:1 interface.
@@ -82,8 +81,8 @@ yet.
      - serious
      - A root multiplexer at mid-height in the west channel, one trunk of
        ``clkbuf_16`` stages in each band, and the clock gates as rib drivers.
-     - ``scripts/clock_report.tcl`` on run r12: 3.274 ns and 0.453 ns at the
-       clock tree stage, but 4.112 ns and 0.555 ns routed and extracted, so the
+     - ``scripts/clock_report.tcl``: 3.274 ns and 0.453 ns at the clock tree
+       stage (r12), but 4.100 ns and 0.555 ns routed and extracted (r13), so the
        insertion cap is still missed on a routed layout (listed as pending;
        the trunk's spine stages drive 0.45 pF with 0.7 ns of slew)
    * - D8
@@ -105,8 +104,8 @@ yet.
      - A local ``axi_clk`` tree forces hold buffers on every 2:1 bit.
      - minor
      - The ``axi_clk`` tree is balanced to the core tree within 0.3 ns.
-     - ``scripts/clock_report.tcl`` on run r12: within 0.125 ns at the clock
-       tree stage, but ``axi_clk`` arrives 0.767 ns before ``core_clk`` routed,
+     - ``scripts/clock_report.tcl``: within 0.125 ns at the clock tree stage
+       (r12), but ``axi_clk`` arrives 0.765 ns before ``core_clk`` routed (r13),
        because the core trunk grows once extracted and the balancing was judged
        on estimates (listed as pending)
    * - D11

@@ -9,6 +9,7 @@ kept.
 check                    bad input                                 what it printed (exit 1)
 ======================== ========================================= ===========================================================
 ``check_floorplan.py``   placed database with bank2 turned to MX    ``check_floorplan: FAIL bank2 (u_bank2.macro) is MX, expected R0``
+``check_floorplan.py``   final database of r05 (10.9 um channels)   ``FAIL west channel is 30.00 um, expected 50.0`` and ``FAIL channels between macros are 10.11 to 10.11 um``
 ``xprop_sim.py``         netlist with the ``irq`` flop unreset      ``FAIL 214 of 1712 ... X or Z``
 ``clock_report.tcl``     placed database without a clock tree       ``no tree`` on every clock, FAIL
 ``gray_report.tcl``      one synchronizer flop moved 4 mm away      ``lane 0 write pointer spread 2.791 ns over 2.0``

@@ -5,7 +5,9 @@ One row per run that decided something. Timing is at ss (1.60 V, 100 C) in
 the ``func`` mode with scan flops, clock gates, 5% OCV (10% on the SRAMs) and
 3% setup uncertainty, with ideal clocks and wires estimated from placement
 unless the stage says otherwise. Hold is the worst at ff. From r05 on, timing is extracted from the routed
-layout with propagated clocks. Every figure that
+layout with propagated clocks (the flow's own extraction after finishing; r11
+after detailed routing). The DRC column counts the router's markers (r05, r11)
+or the sign-off deck's findings in the GDS (r12, r13). Every figure that
 includes an SRAM arc rests on the typical-only SRAM model and is an estimate.
 
 ===== =========== ================ ========= ========== ========= ========= ===== ============== ===========================
@@ -21,6 +23,9 @@ r07   555ac40+    global route     -0.078    -0.133     +0.028    1,261     n/a 
 r08   718bb24*    global route     -0.021    -0.060     +0.055    157       n/a   see record     ``r08_channel_width.rst``
 r09   718bb24*    global route     -0.048    -0.090     +0.055    43        n/a   see record     ``r08_channel_width.rst``
 r10   718bb24*    global route     -0.047    -0.139     +0.057    14        n/a   see record     ``r08_channel_width.rst``
+r11   ec8f187     detailed route   -1.167    -39.16     -0.038    14        0     see record     ``r11_r13_full_pass.rst``
+r12   821b1f4     GDS, sign-off    -1.892    -15.14     -0.075    13        15    see record     ``r11_r13_full_pass.rst``
+r13   f6f0cab     GDS, sign-off    -0.879    -3.168     +0.043    13        15    see record     ``r11_r13_full_pass.rst``
 ===== =========== ================ ========= ========== ========= ========= ===== ============== ===========================
 
 r01, r02 and r05 were built with ``TAPS_PER_BRANCH`` = 4, the others with 3.
@@ -28,4 +33,5 @@ r07 is r06 with the narrowest macro channel set to 15 um. r08, r09 and r10 have
 20, 30 and 40 um channels; they ran the flow of 718bb24 (marked ``*``) before
 it added the repair margins and the antenna step at global route.
 The area is the design area that OpenROAD reports after repair (standard
-cells and macros) in a core of 4,476 x 1,121 um.
+cells and macros) in a core of 4,476 x 1,121 um (r01 to r06); from r10 on the
+core is 4,706 x 1,178 um, and the records give the areas.
