@@ -130,7 +130,8 @@ open are:
 .. code-block:: text
 
    OPEN  rtl         262 RTL registers without partner, 5 differ (equiv and gatesim pass)
-   OPEN  drc         npc.2: 15 (every other rule passes; density not checked)
+   OPEN  drc         npc.2: 15 (every other rule passes; density not checked); the three
+                     traced sit where an and2_0 abuts an o21ai_0 or a decap cell
    OPEN  slack       setup/func/ss -0.879 ns (9 endpoints); hold/shift -1.205 ns ss,
                      -0.783 ns tt, -0.552 ns ff (lane-to-core synchronizer inputs)
    OPEN  clocks      port_skew/shift/ss/scan_clk 1.505 ns (at most 1.5)
