@@ -113,7 +113,7 @@ KLayout with its Python module, Python 3 and the sky130A PDK with
 | `make eco` | two ECO rounds on the routed database's extraction, with the antenna diodes |
 | `make finish` | fill, final database, netlist, extraction and GDS |
 | `make own-checks` | the project's own checks on the final layout: clock, Gray-bus and release-path reports, floorplan, scan flush, four-state run |
-| `make signoff` | every stage as its keys demand, the whole `signoff run signoff/hebe.toml`, then `make own-checks` (about an hour and a half from placement on 15 cores) |
+| `make signoff` | every stage as its keys demand, the whole `signoff run signoff/hebe.toml`, then `make own-checks` (the stages of r12 and r13 took about two and a half hours from synthesis to the end of the sign-off run) |
 | `make model` | the model's self-check and the iteration budget |
 
 `build/` holds every result and is not committed. Each stage saves its
