@@ -83,3 +83,11 @@ max = 5400
 [[goal]]
 figure = "bench_max_latency_spread_ns"
 max = 12.195
+
+# OUTLINE
+# The 4:1 strip at 46% utilization, from the frozen design's area as placed (standard cells with scan
+# flops and taps, 428,602 um2, and the seven SRAMs, 1,804,117 um2): core 4,457 x 1,114 um, die with
+# 10 um margins 4,477 x 1,134 um.
+[[goal]]
+figure = "die_area_um2"
+max = 5080000
