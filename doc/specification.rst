@@ -388,6 +388,12 @@ synchronizers. The registers on both sides of that interface take a
 synchronously asserted reset, each side sees the other's reset state, and
 ``axi_awready`` and ``axi_arready`` stay low while either domain is in reset.
 
+A register read takes one core cycle more than a register write. The accepted
+word address is first held in a core register, and the read multiplexer, whose
+sources are spread over the whole strip, starts from that register. In r13,
+where the multiplexer started from the AXI address register, that path missed
+setup by 0.879 ns at ss.
+
 Test mode
 ~~~~~~~~~
 

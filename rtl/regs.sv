@@ -64,6 +64,7 @@ module regs #(
 
   typedef enum logic [2:0] {
     IDLE,
+    REGISTER_READ,
     MEMORY_REQUEST,
     MEMORY_WAIT,
     MEMORY_READ,
@@ -81,6 +82,7 @@ module regs #(
   logic [5:0]  memory_select;
   logic        accept;
   logic        register_write;
+  logic [5:0]  read_index;             // register word, held from the accepted read
   logic [31:0] register_read_data;
   logic [31:0] memory_read_data;
   logic [5:0]  memory_request;
@@ -137,8 +139,9 @@ module regs #(
           if (accept) begin
             if (register_region) begin
               core_response <= OKAY;
-              core_read_data <= axi_write ? 32'd0 : register_read_data;
-              state <= DONE;
+              core_read_data <= '0;
+              read_index <= axi_address[7:2];
+              state <= axi_write ? DONE : REGISTER_READ;
             end else if (memory_select == '0) begin
               core_response <= DECERR;
               core_read_data <= '0;
@@ -157,6 +160,13 @@ module regs #(
               end
             end
           end
+        end
+
+        // The read multiplexer spans the whole strip, so it starts from a core register
+        // rather than from the AXI address, which arrives one cycle earlier from axi_clk.
+        REGISTER_READ: begin
+          core_read_data <= register_read_data;
+          state <= DONE;
         end
 
         MEMORY_REQUEST: state <= MEMORY_WAIT;
@@ -208,7 +218,7 @@ module regs #(
   // REGISTER READ
   always_comb begin
     register_read_data = '0;
-    case (axi_address[7:2])
+    case (read_index)
       6'h00: register_read_data = IDENTIFIER;
       6'h01: register_read_data = CONFIGURATION;
       6'h02: register_read_data = {31'd0, run};
@@ -224,7 +234,7 @@ module regs #(
       6'h0C: register_read_data = time_counter;
       6'h0D: register_read_data = last_cycles;
       6'h10, 6'h11, 6'h12, 6'h13, 6'h14, 6'h15, 6'h16, 6'h17: begin
-        register_read_data = {16'd0, tap_weight[16 * axi_address[4:2] +: 16]};
+        register_read_data = {16'd0, tap_weight[16 * read_index[2:0] +: 16]};
       end
       default: register_read_data = '0;
     endcase
