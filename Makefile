@@ -32,7 +32,7 @@ SYNTH_KEY := $(call key,$(call hash,$(RTL_FILES) flow/synth.tcl) $(DESIGN_TOP) $
 FLOORPLAN_KEY := $(call key,$(SYNTH_KEY) $(call hash,flow/floorplan.tcl flow/floorplan.py) $(call settings,FLOORPLAN))
 PDN_KEY := $(call key,$(FLOORPLAN_KEY) $(call hash,flow/pdn.tcl) $(call settings,POWER GRID))
 SCAN_KEY := $(call key,$(PDN_KEY) $(call hash,flow/scan_replace.py))
-PLACE_INPUTS := flow/place.tcl flow/scan_stitch.py flow/checks.tcl $(FLOW_SDC) constraints/common.sdc
+PLACE_INPUTS := flow/place.tcl flow/wire_rc.tcl flow/scan_stitch.py flow/checks.tcl $(FLOW_SDC) constraints/common.sdc
 GLOBAL_KEY := $(call key,$(SCAN_KEY) $(call hash,$(PLACE_INPUTS)) $(call settings,PLACEMENT))
 STAMPS := $(FLOW_BUILD)/stamps
 
@@ -152,9 +152,9 @@ ci:
 	bash scripts/ci.sh
 
 # CLOCK TREE, ROUTING AND FINISHING
-CTS_KEY := $(call key,$(GLOBAL_KEY) $(call hash,flow/cts.tcl flow/clock_trunk.py) $(call settings,CLOCK TREE))
+CTS_KEY := $(call key,$(GLOBAL_KEY) $(call hash,flow/cts.tcl flow/clock_trunk.py flow/clock_balance.tcl) $(call settings,CLOCK TREE))
 ROUTE_KEY := $(call key,$(CTS_KEY) $(call hash,flow/route.tcl) $(call settings,ROUTING))
-ECO_KEY := $(call key,$(ROUTE_KEY) $(call hash,flow/eco.tcl flow/extract.tcl))
+ECO_KEY := $(call key,$(ROUTE_KEY) $(call hash,flow/eco.tcl flow/extract.tcl flow/clock_balance.tcl))
 FINISH_KEY := $(call key,$(ECO_KEY) $(call hash,flow/finish.tcl flow/gds.py) $(call settings,FINISHING))
 SRAM_LEF_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef
 GATE_AREA = $(shell awk '/^set sram_antenna_gate_area/ {print $$3}' flow/settings.tcl)

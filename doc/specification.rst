@@ -472,6 +472,22 @@ to 0.4 ns/mm. The budget is 0.35 ns (multiplexer), 1.7 ns (4.5 mm of trunk),
 core tree's mean arrival, so the timed 2:1 paths need no hold buffers on every
 bit.
 
+Wire model
+----------
+
+Placement, clock-tree synthesis and global routing estimate wires with figures
+fitted to the flow's own extraction at ss of a routed run. ``flow/wire_rc.py``
+fits them and writes ``flow/wire_rc.tcl``. From r13, a signal wire costs
+0.194 fF and 1.07 ohm per um of Steiner length, and a clock wire 0.167 fF and
+0.23 ohm, the resistance of met3 and met4, on which the trees are built. Routed
+wires carry 0.17 to 0.18 fF/um on every layer, about twice the technology LEF's
+figures, because the LEF leaves out the coupling to neighbouring wires. With the
+LEF figures the placement estimate of r13 was 1.9 ns optimistic in setup and
+put the core clock 0.8 ns early. With the fitted figures it is within 0.31 ns
+in setup and 0.14 ns in mean insertion of the extraction (``runs/r14_wire_model.rst``).
+The figures are fitted again when the routing rules change, for example the
+spacing of the clock trunks.
+
 Power
 -----
 

@@ -241,6 +241,9 @@ for name in ("u_axi_clock_mux.multiplexer", "u_lane0_clock_mux.multiplexer", "u_
              "u_lane2_clock_mux.multiplexer", "u_lane3_clock_mux.multiplexer"):
     tap_nets.append(output_net(instance(name), "X").getName())
 
+wires = [net.getName() for net in block.getNets() if net.getName().startswith(("clock_trunk_", "clock_spine_"))]
+with open(f"{build}/reports/trunk_wires.txt", "w") as listing:
+    listing.write("\n".join(sorted(wires)) + "\n")
 with open(f"{build}/reports/trunk_nets.txt", "w") as listing:
     listing.write("\n".join(tap_nets) + "\n")
 counts = {band: sum(len(m) for (b, _), m in groups.items() if b == band) for band in bands}

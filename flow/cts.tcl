@@ -18,10 +18,20 @@ if {$clock_trunk} {
 read_sdc $::env(FLOW_SDC)
 
 set_dont_use $dont_use
-set_wire_rc -signal -layer met2
-set_wire_rc -clock -layer met3
+source flow/wire_rc.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $conb_padding -right $conb_padding
+
+# TRUNK WIRES
+# The trunks and spines run 2.3 mm each and are mostly coupling capacitance to their neighbours at
+# minimum spacing: in r13 each driver saw 0.45 pF and passed a 0.7 ns slew on. Three times the spacing
+# on met3 and met4 takes most of the coupling off.
+if {$clock_trunk} {
+    create_ndr -name clock_trunk -spacing $trunk_spacing -width $trunk_width
+    foreach name [split [string trim [exec cat $build/reports/trunk_wires.txt]] "\n"] {
+        assign_ndr -ndr clock_trunk -net $name
+    }
+}
 
 # CLOCK TREES
 # Below a trunk only the listed nets get a tree, so the tap nets and the other clocks' roots are named.
@@ -34,51 +44,7 @@ if {$clock_trunk} {
 clock_tree_synthesis {*}$tree_options
 repair_clock_nets
 
-proc sink_groups {clock} {
-    set groups {}
-    foreach pin [get_pins [all_registers -clock $clock -clock_pins]] {
-        if {![string match "*dlclkp*" [get_property [get_cells -of_objects $pin] ref_name]]} {
-            dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
-        }
-    }
-    return $groups
-}
-
-proc arrivals {pins} {
-    lmap pin $pins {get_property $pin arrival_max_rise}
-}
-
-# A buffer in front of the given loads. It is put in through OpenDB, because insert_buffer -load_pins
-# crashes on the clock nets here. Its net must not take the instance's name, or the written Verilog
-# does not parse.
-proc buffer_loads {iterms master_name name {location {}}} {
-    set block [ord::get_db_block]
-    set source [[lindex $iterms 0] getNet]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
-    set net [odb::dbNet_create $block ${name}_net]
-    $net setSigType [$source getSigType]
-    set x 0
-    set y 0
-    foreach iterm $iterms {
-        set box [$iterm getBBox]
-        incr x [expr {([$box xMin] + [$box xMax]) / 2}]
-        incr y [expr {([$box yMin] + [$box yMax]) / 2}]
-        $iterm disconnect
-        $iterm connect $net
-    }
-    [$buffer findITerm A] connect $source
-    [$buffer findITerm X] connect $net
-    if {$location eq ""} {
-        set location [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
-    }
-    $buffer setLocation {*}$location
-    $buffer setPlacementStatus PLACED
-}
-
-proc mean_arrival {clock} {
-    set values [arrivals [concat {*}[dict values [sink_groups $clock]]]]
-    expr {[::tcl::mathop::+ {*}$values] / [llength $values]}
-}
+source flow/clock_balance.tcl
 
 # CORE_CLK BALANCING
 # The taps' trees differ in depth, and the SRAM clock pins hang alone on theirs. Every leaf net whose
@@ -122,6 +88,31 @@ for {set round 0} {$round < 2 * $balance_rounds} {incr round} {
     estimate_parasitics -placement
 }
 puts [format "balance: axi_clk %d delay cells, mean %.3f ns behind core_clk" $round $offset]
+
+# SCAN CLOCK TO THE LANES
+# In shift mode scan_clk reaches every domain through its root mux, and the lane trees are shorter than
+# the core trunk, so lane-to-core paths would miss hold and the lane port registers would sit far from
+# the mean scan_clk arrival. Each lane mux takes delay cells on its scan_clk input, which only shift
+# mode uses, up to the difference between the core and lane depths below their muxes.
+proc depth {clock mux} {
+    expr {[mean_arrival $clock] - [get_property [get_pins $mux/X] arrival_max_rise]}
+}
+set core_depth [depth core_clk u_core_clock_mux.multiplexer]
+foreach lane {0 1 2 3} {
+    set mux u_lane${lane}_clock_mux.multiplexer
+    set missing [expr {$core_depth - [depth lane_clk$lane $mux]}]
+    set cells {}
+    foreach {cell delay} $scan_delay_cells {
+        while {$missing > $delay / 2} {
+            set scan_input [[[ord::get_db_block] findInst $mux] findITerm A1]
+            set box [[[ord::get_db_block] findInst $mux] getBBox]
+            buffer_loads [list $scan_input] $cell scan_clock_delay_${lane}_[llength $cells] [list [$box xMin] [$box yMin]]
+            lappend cells $cell
+            set missing [expr {$missing - $delay}]
+        }
+    }
+    puts [format "balance: lane %d scan_clk input %d delay cells, %.3f ns left" $lane [llength $cells] $missing]
+}
 
 # Port budgets count from the mean arrival at the registers, so the SDC is read again once the tree
 # is there and at_mean_arrival can give its reference pins.
@@ -177,7 +168,7 @@ puts "crossing: $crossing nets between the bands buffered at their drivers"
 detailed_placement
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -max_wire_length $max_wire_length
 repair_timing -setup -hold -hold_margin $hold_margin -repair_tns 100
 set_case_analysis 0 [get_ports scan_en]
 

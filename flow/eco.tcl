@@ -27,8 +27,7 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
 set_dont_use $dont_use
-set_wire_rc -signal -layer met2
-set_wire_rc -clock -layer met3
+source flow/wire_rc.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $conb_padding -right $conb_padding
 
@@ -41,6 +40,8 @@ foreach name $sram_masters {
         }
     }
 }
+
+source flow/clock_balance.tcl
 
 proc report_slack {path} {
     set summary [open $path w]
@@ -149,17 +150,39 @@ foreach inst [$block getInsts] {
 # REPAIR
 remove_fillers
 global_route -start_incremental
+
+# AXI_CLK ON THE EXTRACTION
+# The clock tree stage balanced axi_clk against core_clk on estimates, and the routed core trunk can
+# come out later than planned (0.765 ns in r13). The first round adds delay cells at the axi_clk root
+# until its mean sink arrival is within axi_offset_target of core_clk's on the extracted parasitics.
+if {$round_number == 1} {
+    set axi_root [[$block findInst u_axi_clock_mux.multiplexer] findITerm X]
+    set added 0
+    set offset [expr {[mean_arrival core_clk] - [mean_arrival axi_clk]}]
+    while {$offset > $axi_offset_target + $axi_eco_step / 2 && $added < 4} {
+        set loads [lsearch -all -inline -not [[$axi_root getNet] getITerms] $axi_root]
+        set box [[$axi_root getInst] getBBox]
+        buffer_loads $loads $clock_delay_cell axi_clock_eco_$added [list [$box xMin] [$box yMin]]
+        incr added
+        set offset [expr {$offset - $axi_eco_step}]
+    }
+    puts [format "eco: axi_clk %d delay cells, mean about %.3f ns behind core_clk" $added $offset]
+}
+
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $max_wire_length
 repair_timing -setup -hold -hold_margin $hold_margin -repair_tns 100
 set_case_analysis 0 [get_ports scan_en]
 
-# Unchanged cells are locked while the new and resized ones are legalized.
+# Unchanged cells are locked while the new and resized ones are legalized. Tie cells stay free,
+# because the legalizer keeps padding only around cells that it may move: a locked conb_1 let a new
+# hold buffer into its padding in r13. A tie cell that has to move is caught by the net signatures.
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
+    set master [[$inst getMaster] getName]
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-        && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        && [dict get $masters $name] eq $master && $master ne "sky130_fd_sc_hd__conb_1"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -168,13 +191,7 @@ detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
-# Locked neighbours can leave a new cell inside a tie cell's padding. Then every cell is legalized
-# again; the cells that move are caught by the net signatures below.
-if {[catch {check_placement -verbose}]} {
-    puts "eco: legalization around locked cells broke a placement rule; legalizing again with every cell free"
-    detailed_placement
-    check_placement -verbose
-}
+check_placement -verbose
 
 set after [signatures]
 set rerouted 0

@@ -22,8 +22,7 @@ if {$step eq "detail"} {
 read_sdc $::env(FLOW_SDC)
 
 set_dont_use $dont_use
-set_wire_rc -signal -layer met2
-set_wire_rc -clock -layer met3
+source flow/wire_rc.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # GLOBAL PLACEMENT
@@ -46,7 +45,7 @@ estimate_parasitics -placement
 # Repair skips nets held by case analysis, so scan_en and test_mode are freed for it and the
 # functional values are put back afterwards. Otherwise scan_en reaches every scan flop unbuffered.
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
+repair_design -max_wire_length $max_wire_length
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Setup repair at ss, so that the clock tree starts from met timing. ABC maps some wide adders

@@ -21,8 +21,7 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
 set_dont_use $dont_use
-set_wire_rc -signal -layer met2
-set_wire_rc -clock -layer met3
+source flow/wire_rc.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $conb_padding -right $conb_padding
 
@@ -65,7 +64,7 @@ if {$step ne "detail"} {
     # The routes' detours lengthen nets beyond the placement estimate, so slew and capacitance are
     # repaired on the routed parasitics before timing.
     unset_case_analysis [get_ports scan_en]
-    repair_design -slew_margin 20 -cap_margin 20
+    repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $max_wire_length
     repair_timing -setup -hold -hold_margin $hold_margin -repair_tns 100
     set_case_analysis 0 [get_ports scan_en]
     detailed_placement

@@ -13,8 +13,15 @@ set tap_distance 14
 set power_net VPWR
 set ground_net VGND
 
-# Probes and the low-power family are never used.
-set dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
+# Probes and the low-power family are never used. An and2_0 whose left edge abuts an o21ai_0 or a
+# decap_12 breaks npc.2 (all 15 spacings of r13), so and2_0 is never used either. Repair took clkbuf_1
+# as a wire buffer in r13 and left it driving 127 fF with a 2.4 ns slew; clock buffers below clkbuf_4
+# are kept out of the netlist.
+set dont_use {
+    sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
+    sky130_fd_sc_hd__and2_0
+    sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2
+}
 
 # SYNTHESIS
 # Synthesis leaves out enable and set-reset flops, so every flop has a scan twin, and delay cells.
@@ -66,6 +73,9 @@ set place_density 0.60
 set signal_layers met1-met4
 set clock_layers met3-met4
 set conb_padding 1
+# A buf_4 at ss passes the 0.75 ns slew limit less 20% (0.6 ns) up to 0.138 pF, which leaves about
+# 0.12 pF of wire once the pins are counted.
+set max_wire_length 600
 
 
 # CLOCK TREE
@@ -79,9 +89,14 @@ set clock_skew_window 0.45           ;# ns, leaf nets earlier than this behind t
 set clock_delay_cell sky130_fd_sc_hd__clkbuf_8
 set axi_delay_cell sky130_fd_sc_hd__clkdlybuf4s50_2
 set axi_offset_target 0.15           ;# ns, axi_clk mean arrival behind core_clk's
+set axi_eco_step 0.25                ;# ns, ss delay of one clock_delay_cell added in the ECO
 set balance_rounds 8
 set crossing_buffer sky130_fd_sc_hd__buf_8
 set hold_margin 0.05
+set trunk_spacing {met3 0.9 met4 0.9}   ;# um, three times the minimum, on trunk and spine wires
+set trunk_width {met3 0.3 met4 0.3}
+# Delay cells on the lane muxes' scan_clk inputs, each with its ss delay in ns at a light load
+set scan_delay_cells {sky130_fd_sc_hd__clkdlybuf4s50_2 0.92 sky130_fd_sc_hd__clkbuf_8 0.25}
 
 # ROUTING
 set route_adjustments {met1 0.45 met2 0.1 met3 0.1 met4 0.0}

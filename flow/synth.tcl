@@ -26,22 +26,35 @@ if {[info exists ::env(TAPS_PER_BRANCH)] && $::env(TAPS_PER_BRANCH) ne ""} {
 read_slang --top $top {*}$parameters {*}$::env(RTL_FILES)
 hierarchy -check -top $top
 
+# ARRAYS TO REGISTERS
+# Arrays become one register per word before the generic passes, which would otherwise merge the
+# words of a delay line into wide ports and name their bits after the first word only.
+yosys proc
+flatten
+opt_expr
+opt_clean
+memory_collect
+memory_map
+
 # GENERIC SYNTHESIS
 # The generic stage stops before its own technology-free ABC pass, which flattens the adders'
 # lookahead into long chains. The adders are mapped as Kogge-Stone trees instead, and the
 # liberty ABC pass below then keeps their depth.
-synth -top $top -flatten -run begin:fine
+synth -top $top -flatten -run coarse:fine
 opt -fast -full
 memory_map
 opt -full
 techmap -map +/techmap.v -map +/choices/kogge-stone.v
 opt -fast
 chformal -remove
-opt_clean -purge
 
 # REGISTER NAMES
+# Names are taken before the public aliases are purged, so a register keeps the name of the
+# array word or signal that it holds rather than that of a port it feeds.
+opt_clean
 splitnets
 yosys rename -wire -move-to-cell t:*DFF*
+opt_clean -purge
 tee -q -o $build/synchronizers.txt select -list t:*DFF* a:src=*sync_2ff.sv* a:src=*reset_sync.sv* %u %i
 
 # MAPPING

@@ -37,8 +37,7 @@ try {
         read_spef $::env(SPEF)
         puts "clock_report: parasitics from $::env(SPEF)"
     } else {
-        set_wire_rc -signal -layer met2
-        set_wire_rc -clock -layer met3
+        source flow/wire_rc.tcl
         estimate_parasitics -placement
         puts "clock_report: parasitics estimated from placement"
     }

@@ -36,8 +36,7 @@ try {
         read_spef $::env(SPEF)
         puts "release_path: parasitics from $::env(SPEF)"
     } else {
-        set_wire_rc -signal -layer met2
-        set_wire_rc -clock -layer met3
+        source flow/wire_rc.tcl
         estimate_parasitics -placement
         puts "release_path: parasitics estimated from placement"
     }
