@@ -161,7 +161,7 @@ GATE_AREA = $(shell awk '/^set sram_antenna_gate_area/ {print $$3}' flow/setting
 SRAM_LEFS := $(foreach sram,$(SRAMS),$(FLOW_BUILD)/lef/$(sram).lef)
 FINAL_SPEF := $(FLOW_BUILD)/6_final_ss.spef
 
-.PHONY: cts global-route route eco finish gds final-image backend-checks
+.PHONY: cts global-route route eco finish gds final-image unit-image backend-checks
 
 cts: $(STAMPS)/cts.$(CTS_KEY)
 global-route: $(STAMPS)/groute.$(ROUTE_KEY)
@@ -217,6 +217,10 @@ $(STAMPS)/finish.%: $(STAMPS)/eco.$(ECO_KEY) $(SRAM_LEFS)
 final-image: $(STAMPS)/finish.$(FINISH_KEY)
 	$(PYTHON_EXE) flow/image.py $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/layout_final.png
 
+# The README's picture: units in colour, macros named, core trunks drawn.
+unit-image: $(STAMPS)/finish.$(FINISH_KEY)
+	$(PYTHON_EXE) flow/unit_image.py $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/layout_units.png
+
 # The project's clock, Gray-bus and release-path reports, on the final database and its ss extraction.
 backend-checks: $(STAMPS)/finish.$(FINISH_KEY)
 	DATABASE=$(FLOW_BUILD)/6_final.odb SPEF=$(FINAL_SPEF) $(OPENROAD) scripts/clock_report.tcl
@@ -248,3 +252,5 @@ own-checks: $(STAMPS)/finish.$(FINISH_KEY)
 	$(PYTHON) scripts/scan_shift_sim.py $(FINAL_NETLIST) --chains $(CHAIN_FILE) || status=1; \
 	$(PYTHON) scripts/xprop_sim.py --netlist $(FINAL_NETLIST) || status=1; \
 	exit $$status
+
+include flow/handoff.mk
