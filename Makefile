@@ -253,4 +253,28 @@ own-checks: $(STAMPS)/finish.$(FINISH_KEY)
 	$(PYTHON) scripts/xprop_sim.py --netlist $(FINAL_NETLIST) || status=1; \
 	exit $$status
 
+
+# HAND-OFF REPORTS
+# The Gray-bus report at ss and ff and the latency run on the RTL and the final netlist, both written
+# under runs/ as generated files.
+GRAY_BUS_REPORT := runs/gray_bus_report.txt
+GRAY_SCRATCH ?= build/checks
+
+.PHONY: gray-bus-report latency-table
+
+gray-bus-report: $(STAMPS)/finish.$(FINISH_KEY)
+	mkdir -p $(GRAY_SCRATCH)
+	rm -f $(GRAY_BUS_REPORT)
+	status=0; \
+	for corner in ss ff; do \
+	    CORNER=$$corner DATABASE=$(FINAL_ODB) SPEF=$(FLOW_BUILD)/6_final_$$corner.spef \
+	        REPORT=$(GRAY_SCRATCH)/gray_bus_$$corner.txt $(OPENROAD) scripts/gray_report.tcl || status=1; \
+	    [ $$corner = ss ] || echo >> $(GRAY_BUS_REPORT); \
+	    cat $(GRAY_SCRATCH)/gray_bus_$$corner.txt >> $(GRAY_BUS_REPORT) || status=1; \
+	done; \
+	exit $$status
+
+latency-table: $(STAMPS)/finish.$(FINISH_KEY)
+	$(PYTHON) scripts/latency_table.py --netlist $(FINAL_NETLIST)
+
 include flow/handoff.mk

@@ -919,6 +919,8 @@ module hebe_tb;
     longint frame;
     longint capture_ps;
     real latency_ns [20];
+    real lane_latency_ns [4];
+    real lane_spread_ns;
     real smallest_ns;
     real largest_ns;
     int lane;
@@ -952,6 +954,13 @@ module hebe_tb;
       capture_ps = core_time_ps(known_capture_time);
       latency_ns[round] = (capture_ps - marker_arrival(frame)) / 1000.0;
       note($sformatf("round %2d: %s, latency %0.3f ns", round, arrangement_text(), latency_ns[round]));
+
+      // Each lane counts from its own marker, so the lanes differ by their skew.
+      for (int index = 0; index < 4; index++)
+        lane_latency_ns[index] = (capture_ps - transmitter.arrival(index, FRAME_WORDS * frame)) / 1000.0;
+      lane_spread_ns = lane_latency_ns.max()[0] - lane_latency_ns.min()[0];
+      $display("LATENCY round %0d lanes %0.3f %0.3f %0.3f %0.3f spread %0.3f", round, lane_latency_ns[0],
+               lane_latency_ns[1], lane_latency_ns[2], lane_latency_ns[3], lane_spread_ns);
 
       // Abandon the capture once the first frame of both streams is in the banks.
       while (now_ps() < capture_ps + 2400000)
