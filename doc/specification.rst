@@ -390,9 +390,10 @@ synchronously asserted reset, each side sees the other's reset state, and
 
 A register read takes one core cycle more than a register write. The accepted
 word address is first held in a core register, and the read multiplexer, whose
-sources are spread over the whole strip, starts from that register. In r13,
-where the multiplexer started from the AXI address register, that path missed
-setup by 0.879 ns at ss.
+sources are spread over the whole strip, starts from that register. The memory
+read multiplexer is selected in the same way, by a core register that holds the
+decoded region of the accepted request. In r13 both decoded the AXI address
+register directly, and the memory read path missed setup by 0.879 ns at ss.
 
 Test mode
 ~~~~~~~~~

@@ -83,6 +83,7 @@ module regs #(
   logic        accept;
   logic        register_write;
   logic [5:0]  read_index;             // register word, held from the accepted read
+  logic [5:0]  read_select;            // memory, held from the accepted read
   logic [31:0] register_read_data;
   logic [31:0] memory_read_data;
   logic [5:0]  memory_request;
@@ -137,6 +138,7 @@ module regs #(
       case (state)
         IDLE: begin
           if (accept) begin
+            read_select <= memory_select;
             if (register_region) begin
               core_response <= OKAY;
               core_read_data <= '0;
@@ -205,14 +207,15 @@ module regs #(
   assign estimates_request = memory_request[ESTIMATES];
   assign estimates_address = axi_address[9:2];
 
+  // The macros' read data come from the whole strip, so the multiplexer is selected by a core
+  // register rather than by a decode of the AXI address.
   always_comb begin
-    if (matrix_region) begin
-      memory_read_data = matrix_read_data;
-    end else if (estimates_region) begin
-      memory_read_data = estimates_read_data;
-    end else begin
-      memory_read_data = bank_read_data[axi_address[12:11]];
+    memory_read_data = '0;
+    for (int bank = 0; bank < 4; bank++) begin
+      memory_read_data |= bank_read_data[bank] & {32{read_select[bank]}};
     end
+    memory_read_data |= matrix_read_data & {32{read_select[MATRIX]}};
+    memory_read_data |= estimates_read_data & {32{read_select[ESTIMATES]}};
   end
 
   // REGISTER READ
