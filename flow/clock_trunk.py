@@ -236,10 +236,14 @@ for gate in gates:
         tap_nets.append(net.getName())
 
 # OTHER CLOCKS
-# The AXI and lane clocks keep a stock tree from their own root muxes.
+# The AXI and lane clocks keep a stock tree from their own root muxes. The tree builder cannot find a
+# net named after a bus bit (lane_clock[0]), so such a root net takes its mux's name.
 for name in ("u_axi_clock_mux.multiplexer", "u_lane0_clock_mux.multiplexer", "u_lane1_clock_mux.multiplexer",
              "u_lane2_clock_mux.multiplexer", "u_lane3_clock_mux.multiplexer"):
-    tap_nets.append(output_net(instance(name), "X").getName())
+    net = output_net(instance(name), "X")
+    if "[" in net.getName():
+        net.rename(name.replace(".multiplexer", ".clock"))
+    tap_nets.append(net.getName())
 
 wires = [net.getName() for net in block.getNets() if net.getName().startswith(("clock_trunk_", "clock_spine_"))]
 with open(f"{build}/reports/trunk_wires.txt", "w") as listing:

@@ -17,7 +17,7 @@ if {$clock_trunk} {
 }
 read_sdc $::env(FLOW_SDC)
 
-set_dont_use $dont_use
+set_dont_use [concat $dont_use $repair_dont_use]
 source flow/wire_rc.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $conb_padding -right $conb_padding

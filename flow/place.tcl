@@ -21,7 +21,7 @@ if {$step eq "detail"} {
 }
 read_sdc $::env(FLOW_SDC)
 
-set_dont_use $dont_use
+set_dont_use [concat $dont_use $repair_dont_use]
 source flow/wire_rc.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

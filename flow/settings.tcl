@@ -76,6 +76,9 @@ set conb_padding 1
 # A buf_4 at ss passes the 0.75 ns slew limit less 20% (0.6 ns) up to 0.138 pF, which leaves about
 # 0.12 pF of wire once the pins are counted.
 set max_wire_length 600
+# Repair picks its smallest buffer for long wires and spaces it by that buffer's slew reach: with
+# buf_1, 50 repeaters every 53 um on one read-data net at placement (r14 first try).
+set repair_dont_use {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2}
 
 
 # CLOCK TREE
