@@ -430,17 +430,35 @@ The core size follows from 46% utilization at 4:1:
 With 10.9 um channels the row fitted the 46% strip (4,476 x 1,121 um), but
 global routing overflowed 2,194 edges: the SRAMs obstruct met1 to met4 over
 their whole area, so every net between the bands and every side pin of a
-macro must pass a channel. At 15, 20, 30 and 40 um the overflow fell to 1,261,
-157, 43 and 14 edges (runs r07 to r10). The channels are therefore 40 um, and
-50 um at the west end, where the root clock multiplexer and the AXI and scan
-pins sit. The row, 4,705 um, sets the width: the core is 4,706 x 1,178 um
-(4.0:1) and the die 4,726 x 1,198 um, and utilization is about 42% against the
-46% target, a listed miss. A 46% strip at 4:1 would have a 4,457 x 1,114 um
-core. No cells are placed in the channels: they carry placement blockages over
-the height of the row, and their row pieces are removed, except an eight-row
-window at mid-height in the west channel for the root clock multiplexer, its
-band drivers and their well taps. A 4 um keep-out runs along the macros' pin
-edges (their top and bottom), where the met4 pins drop to the cells.
+macro must pass a channel. Equal channels of 15 to 40 um left 1,261 to 14
+overflowed edges (runs r07 to r10). The channels are now sized one by one
+from the nets that cross them at global route (run r15):
+
+=================== ============ ========================= ==========
+channel             width (um)   crossing nets (r13)       side pins
+=================== ============ ========================= ==========
+west                50           8                         10
+east of matrix      40           78                        15
+east of estimates   30           24                        13
+east of refbins     10.9         2                         10
+east of bank0       15           15                        16
+east of bank1       10.9         1                         16
+east of bank2       10.9         0                         16
+east of bank3       10.9         0                         6
+=================== ============ ========================= ==========
+
+The two busy channels carry the bin update, which is placed across the row.
+The west channel holds the root clock multiplexer, the AXI and scan pins and
+an eight-row window for the root, which needs a VPWR and a VGND met4 strap.
+The row, 4,554 um, sets the width: the core is 4,555 x 1,140 um (4.0:1) and
+the die 4,575 x 1,160 um (5.31 mm2), against 5.08 mm2 for a 46% strip at 4:1
+(4,457 x 1,114 um core), a listed miss. No cells are placed in the channels:
+they carry placement blockages over the height of the row, and their row
+pieces are removed, except the root window, whose rows get well taps. A 4 um
+keep-out runs along the macros' pin edges (their top and bottom), where the
+met4 pins drop to the cells. Row pieces that would start or end inside the
+6.9 um GCell holding a macro's top or bottom edge are removed as well, because
+that GCell has almost no vertical capacity.
 
 =========== =========================================================================
 band        contents
@@ -453,7 +471,8 @@ south       AXI slave and registers at the west end, the four lane receivers abo
 
 Lane group ``k`` has its pins within 60 um centred at ``x = (2k + 1) W / 8``.
 Signals route on met1 to met4. The grid has met4 straps (1.6 um every 55.2 um)
-and met5 straps (3.2 um every 54.4 um) over the met1 rails, and the macros'
+and met5 straps (3.2 um every 54.4 um, offset 49.0 um so that a VPWR strap
+crosses the root window) over the met1 rails, and the macros'
 met4 supply pins join the met5 straps.
 
 Clock trees

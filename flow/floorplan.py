@@ -56,9 +56,10 @@ die = block.getDieArea()
 core_width = microns(core.dx())
 macro_widths = sum(microns(macros[name].getMaster().getWidth()) for name in row_order)
 channel_west = number("channel_west")
-gap = (core_width - macro_widths - channel_west) / len(row_order)
-gap = max(number("channel_gap_min"), min(number("channel_gap"), gap))
-if macro_widths + channel_west + len(row_order) * gap > core_width + 1e-6:
+gaps = [float(width) for width in setting("channel_widths").split()]
+if len(gaps) != len(row_order):
+    sys.exit(f"floorplan: {len(gaps)} channel widths for {len(row_order)} macros")
+if macro_widths + channel_west + sum(gaps) > core_width + 1e-6:
     sys.exit(f"floorplan: the macro row does not fit in {core_width:.1f} um")
 
 # Top edges sit 0.8 um above a multiple of 6.9 um, the offset at which the macros' pin escapes routed.
@@ -66,7 +67,7 @@ middle = microns(core.yMin() + core.yMax()) / 2
 x = microns(core.xMin()) + channel_west
 edges = [core.xMin()]
 row_bottom, row_top = None, None
-for name in row_order:
+for name, gap in zip(row_order, gaps):
     inst = macros[name]
     master = inst.getMaster()
     width, height = microns(master.getWidth()), microns(master.getHeight())
@@ -115,6 +116,23 @@ for row in list(block.getRows()):
            for left, right in channels):
         odb.dbRow_destroy(row)
         removed += 1
+# The GCells that hold a macro's top and bottom edges have next to no vertical capacity, and global
+# routing overflowed where the first row beyond the keep-out began inside one of them. Such row pieces
+# are removed over every macro, whatever the row grid and the 6.9 um GCell grid make of the keep-out.
+gcell = dbu(6.9)
+edge_rows = 0
+for row in list(block.getRows()):
+    box = row.getBBox()
+    for inst in macros.values():
+        edge = inst.getBBox()
+        if box.xMax() <= edge.xMin() or edge.xMax() <= box.xMin():
+            continue
+        line_above = -(-edge.yMax() // gcell) * gcell
+        line_below = edge.yMin() // gcell * gcell
+        if edge.yMax() <= box.yMin() < line_above or line_below < box.yMax() <= edge.yMin():
+            odb.dbRow_destroy(row)
+            edge_rows += 1
+            break
 design.evalTclString(f"tapcell -distance {number('tap_distance')} -tapcell_master {setting('tap_cell')}")
 keep_outs = [blockage.getBBox() for blockage in block.getBlockages()]
 for inst in list(block.getInsts()):
@@ -189,5 +207,5 @@ if unplaced:
     sys.exit(f"floorplan: no side for {' '.join(unplaced)}")
 
 design.writeDb(f"{build}/2_floorplan.odb")
-print(f"floorplan: channels {gap:.2f} um, row from {microns(row_bottom):.2f} to {microns(row_top):.2f} um, "
-      f"{removed} row pieces removed from the channels")
+print(f"floorplan: channels {' '.join(f'{gap:g}' for gap in gaps)} um, row from {microns(row_bottom):.2f} to {microns(row_top):.2f} um, "
+      f"{removed} row pieces removed from the channels, {edge_rows} in the GCells at the macros' edges")

@@ -45,18 +45,13 @@ set core_needed [expr {($cell_area + $macro_area * (1.0 - $tap_share)) / ($core_
 set width_needed [expr {sqrt($core_needed * $core_aspect)}]
 
 # MACRO ROW
-set sram_count [llength $macro_row]
-set row_full [expr {$macro_widths + $channel_west + $sram_count * $channel_gap}]
-set row_tight [expr {$macro_widths + $channel_west + $sram_count * $channel_gap_min}]
-if {$width_needed >= $row_full} {
+set row_width [expr {$macro_widths + $channel_west + [tcl::mathop::+ {*}$channel_widths]}]
+if {$width_needed >= $row_width} {
     set core_width $width_needed
-    set verdict "the 46% width holds the row at $channel_gap um channels"
-} elseif {$width_needed >= $row_tight} {
-    set core_width $width_needed
-    set verdict "the 46% width holds the row with channels narrowed below $channel_gap um"
+    set verdict "the 46% width holds the row"
 } else {
-    set core_width $row_tight
-    set verdict "the row sets the width: the 46% width is short of the row at $channel_gap_min um channels"
+    set core_width $row_width
+    set verdict "the row sets the width: the 46% width is short of the row"
 }
 
 foreach lib [[ord::get_db] getLibs] {
@@ -85,8 +80,7 @@ puts $report [format "%-36s %12.0f um2" "macros" $macro_area]
 puts $report [format "%-36s %12.4f" "tap share of row area" $tap_share]
 puts $report [format "%-36s %12.0f um2" "core area at 46%" $core_needed]
 puts $report [format "%-36s %12.1f um" "core width at 46% and 4:1" $width_needed]
-puts $report [format "%-36s %12.1f um" "macro row, $channel_gap um channels" $row_full]
-puts $report [format "%-36s %12.1f um" "macro row, $channel_gap_min um channels" $row_tight]
+puts $report [format "%-36s %12.1f um" "macro row, channels $channel_widths" $row_width]
 puts $report [format "%-36s %12.2f x %.2f um" "core" $core_width $core_height]
 puts $report [format "%-36s %12.2f x %.2f um" "die" $die_width $die_height]
 puts $report [format "%-36s %12.1f %%" "utilization, taps estimated" [expr {100 * $utilization}]]

@@ -50,12 +50,11 @@ set core_aspect 4.0
 set core_margin 10.0                 ;# die edge to core edge, room for pins
 set macro_row {matrix estimates refbins bank0 bank1 bank2 bank3}
 set macro_orient {sky130_sram_2kbyte_1rw1r_32x512_8 R0 sky130_sram_1kbyte_1rw1r_32x256_8 MX}
-# The channels carry the macros' side pins and every net between the bands. At 10.9 and 15 um global
-# routing overflowed 2,194 and 1,261 edges, nearly all where nets had to cross the SRAMs; 20, 30 and
-# 40 um left 157, 43 and 14 (runs/runs.rst, r06 to r10). The row then sets the width.
+# The channels carry the macros' side pins and every net between the bands. Each is sized to what
+# crossed it at global route: about 75 nets east of the matrix, 25 to 30 east of the estimates, 10 to 15
+# east of bank0 and at most 3 in the others, where 10.9 um is left for the side pins.
 set channel_west 50.0
-set channel_gap 40.0
-set channel_gap_min 40.0
+set channel_widths {40.0 30.0 10.9 15.0 10.9 10.9 10.9}  ;# east of each macro in row order
 set macro_halo 4.0                   ;# keep-out above and below each macro, for its pin escapes
 set pin_layer_horizontal met3
 set pin_layer_vertical met2
@@ -65,7 +64,9 @@ set north_pins_over {matrix estimates}
 # POWER GRID
 set rail_width 0.48
 set strap_met4 {-width 1.6 -pitch 55.2 -offset 27.6}
-set strap_met5 {-width 3.2 -pitch 54.4 -offset 27.2}
+# A VPWR strap must cross the eight-row clock root window at the middle of the row, whose only supply
+# it is, so the offset follows the row's height in the core.
+set strap_met5 {-width 3.2 -pitch 54.4 -offset 49.0}
 set macro_grid_halo 2.0
 
 # PLACEMENT

@@ -26,6 +26,8 @@ r10   718bb24*    global route     -0.047    -0.139     +0.057    14        n/a 
 r11   ec8f187     detailed route   -1.167    -39.16     -0.038    14        0     see record     ``r11_r13_full_pass.rst``
 r12   821b1f4     GDS, sign-off    -1.892    -15.14     -0.075    13        15    see record     ``r11_r13_full_pass.rst``
 r13   f6f0cab     GDS, sign-off    -0.879    -3.168     +0.043    13        15    see record     ``r11_r13_full_pass.rst``
+r14   0fc026a     global route     -0.438    -1.580     +0.053    17        n/a   see record     ``r14_wire_model.rst``
+r15   see record  global route     -0.008    see record +0.054    10        n/a   see record     ``r15_outline_channels.rst``
 ===== =========== ================ ========= ========== ========= ========= ===== ============== ===========================
 
 r01, r02 and r05 were built with ``TAPS_PER_BRANCH`` = 4, the others with 3.

@@ -70,10 +70,11 @@ if len(placed) == len(row_order):
     widths = [microns(right - left) for left, right in channels]
     check(abs(widths[0] - number("channel_west")) < 0.01, f"west channel is {widths[0]:.2f} um, expected {number('channel_west')}")
     inner = widths[1:-1]
-    check(min(inner) >= number("channel_gap_min") - 0.01 and max(inner) <= number("channel_gap") + 0.01,
-          f"channels between macros are {min(inner):.2f} to {max(inner):.2f} um")
-    check(max(inner) - min(inner) < 0.02, "channels between macros differ in width")
-    check(widths[-1] >= min(inner) - 0.01, f"east channel is {widths[-1]:.2f} um")
+    wanted = [float(width) for width in setting("channel_widths").split()]
+    for index, (width, expected) in enumerate(zip(inner, wanted[:-1])):
+        check(abs(width - expected) < 0.02,
+              f"channel east of {row_order[index]} is {width:.2f} um, expected {expected:g}")
+    check(widths[-1] >= wanted[-1] - 0.01, f"east channel is {widths[-1]:.2f} um, expected {wanted[-1]:g} at least")
     row_bottom = min(inst.getBBox().yMin() for inst in placed)
     row_top = max(inst.getBBox().yMax() for inst in placed)
     blockages = [blockage.getBBox() for blockage in block.getBlockages()]
@@ -130,7 +131,8 @@ cell_area = sum(microns(inst.getMaster().getWidth()) * microns(inst.getMaster().
                 if not inst.getMaster().isBlock() and inst.getMaster().getName() not in fill)
 macro_area = sum(microns(inst.getBBox().getDX()) * microns(inst.getBBox().getDY()) for inst in macros.values())
 utilization = (cell_area + macro_area) / (core_width * core_height)
-row_tight = sum(microns(inst.getBBox().getDX()) for inst in macros.values()) + number("channel_west") + len(row_order) * number("channel_gap_min")
+row_tight = (sum(microns(inst.getBBox().getDX()) for inst in macros.values()) + number("channel_west")
+             + sum(float(width) for width in setting("channel_widths").split()))
 target = number("core_utilization")
 if core_width > row_tight + 2:
     check(abs(utilization - target) <= 0.02, f"utilization {100 * utilization:.1f}% is off the {100 * target:.0f}% target")

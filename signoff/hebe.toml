@@ -89,113 +89,109 @@ reason = "Asynchronous reset ports, asserted directly and released through a res
 # build/flow/reports/power_sources.toml, and they must follow it when the die changes.
 [power]
 sources.VPWR = [
-    ["met5", 1.000, 1153.280], ["met5", 4725.260, 1153.280], ["met5", 1.000, 1098.880], ["met5", 4725.260, 1098.880],
-    ["met5", 1.000, 1044.480], ["met5", 4725.260, 1044.480], ["met5", 1.000, 990.080], ["met5", 4725.260, 990.080],
-    ["met5", 1.000, 935.680], ["met5", 4725.260, 935.680], ["met5", 1.000, 881.280], ["met5", 4725.260, 881.280],
-    ["met5", 1.000, 826.880], ["met5", 4725.260, 826.880], ["met5", 1.000, 772.480], ["met5", 4725.260, 772.480],
-    ["met5", 1.000, 718.080], ["met5", 4725.260, 718.080], ["met5", 1.000, 663.680], ["met5", 4725.260, 663.680],
-    ["met5", 1.000, 609.280], ["met5", 4725.260, 609.280], ["met5", 1.000, 554.880], ["met5", 4725.260, 554.880],
-    ["met5", 1.000, 500.480], ["met5", 4725.260, 500.480], ["met5", 1.000, 446.080], ["met5", 4725.260, 446.080],
-    ["met5", 1.000, 391.680], ["met5", 4725.260, 391.680], ["met5", 1.000, 337.280], ["met5", 4725.260, 337.280],
-    ["met5", 1.000, 282.880], ["met5", 4725.260, 282.880], ["met5", 1.000, 228.480], ["met5", 4725.260, 228.480],
-    ["met5", 1.000, 174.080], ["met5", 4725.260, 174.080], ["met5", 1.000, 119.680], ["met5", 4725.260, 119.680],
-    ["met5", 1.000, 65.280], ["met5", 4725.260, 65.280], ["met4", 4702.120, 1.000], ["met4", 4702.120, 1196.760],
-    ["met4", 4646.920, 1196.760], ["met4", 4646.920, 1.000], ["met4", 4591.720, 1196.760], ["met4", 4591.720, 1.000],
-    ["met4", 4536.520, 1196.760], ["met4", 4536.520, 1.000], ["met4", 4481.320, 1196.760], ["met4", 4481.320, 1.000],
-    ["met4", 4426.120, 1196.760], ["met4", 4426.120, 1.000], ["met4", 4370.920, 1196.760], ["met4", 4370.920, 1.000],
-    ["met4", 4315.720, 1196.760], ["met4", 4315.720, 1.000], ["met4", 4260.520, 1196.760], ["met4", 4260.520, 1.000],
-    ["met4", 4205.320, 1196.760], ["met4", 4205.320, 1.000], ["met4", 4150.120, 1196.760], ["met4", 4150.120, 1.000],
-    ["met4", 4094.920, 1196.760], ["met4", 4094.920, 1.000], ["met4", 4039.720, 1196.760], ["met4", 4039.720, 1.000],
-    ["met4", 3984.520, 1.000], ["met4", 3984.520, 1196.760], ["met4", 3929.320, 1196.760], ["met4", 3929.320, 1.000],
-    ["met4", 3874.120, 1196.760], ["met4", 3874.120, 1.000], ["met4", 3818.920, 1196.760], ["met4", 3818.920, 1.000],
-    ["met4", 3763.720, 1196.760], ["met4", 3763.720, 1.000], ["met4", 3708.520, 1196.760], ["met4", 3708.520, 1.000],
-    ["met4", 3653.320, 1196.760], ["met4", 3653.320, 1.000], ["met4", 3598.120, 1196.760], ["met4", 3598.120, 1.000],
-    ["met4", 3542.920, 1196.760], ["met4", 3542.920, 1.000], ["met4", 3487.720, 1196.760], ["met4", 3487.720, 1.000],
-    ["met4", 3432.520, 1196.760], ["met4", 3432.520, 1.000], ["met4", 3377.320, 1196.760], ["met4", 3377.320, 1.000],
-    ["met4", 3322.120, 1196.760], ["met4", 3322.120, 1.000], ["met4", 3266.920, 1196.760], ["met4", 3266.920, 1.000],
-    ["met4", 3211.720, 1196.760], ["met4", 3211.720, 1.000], ["met4", 3156.520, 1196.760], ["met4", 3156.520, 1.000],
-    ["met4", 3101.320, 1196.760], ["met4", 3101.320, 1.000], ["met4", 3046.120, 1196.760], ["met4", 3046.120, 1.000],
-    ["met4", 2990.920, 1196.760], ["met4", 2990.920, 1.000], ["met4", 2935.720, 1196.760], ["met4", 2935.720, 1.000],
-    ["met4", 2880.520, 1196.760], ["met4", 2880.520, 1.000], ["met4", 2825.320, 1196.760], ["met4", 2825.320, 1.000],
-    ["met4", 2770.120, 1196.760], ["met4", 2770.120, 1.000], ["met4", 2714.920, 1196.760], ["met4", 2714.920, 1.000],
-    ["met4", 2659.720, 1196.760], ["met4", 2659.720, 1.000], ["met4", 2604.520, 1196.760], ["met4", 2604.520, 1.000],
-    ["met4", 2549.320, 1196.760], ["met4", 2549.320, 1.000], ["met4", 2494.120, 1196.760], ["met4", 2494.120, 1.000],
-    ["met4", 2438.920, 1196.760], ["met4", 2438.920, 1.000], ["met4", 2383.720, 1196.760], ["met4", 2383.720, 1.000],
-    ["met4", 2328.520, 1196.760], ["met4", 2328.520, 1.000], ["met4", 2273.320, 1196.760], ["met4", 2273.320, 1.000],
-    ["met4", 2218.120, 1196.760], ["met4", 2218.120, 1.000], ["met4", 2162.920, 1196.760], ["met4", 2162.920, 1.000],
-    ["met4", 2107.720, 1196.760], ["met4", 2107.720, 1.000], ["met4", 2052.520, 1196.760], ["met4", 2052.520, 1.000],
-    ["met4", 1997.320, 1196.760], ["met4", 1997.320, 1.000], ["met4", 1942.120, 1196.760], ["met4", 1942.120, 1.000],
-    ["met4", 1886.920, 1196.760], ["met4", 1886.920, 1.000], ["met4", 1831.720, 1196.760], ["met4", 1831.720, 1.000],
-    ["met4", 1776.520, 1196.760], ["met4", 1776.520, 1.000], ["met4", 1721.320, 1196.760], ["met4", 1721.320, 1.000],
-    ["met4", 1666.120, 1196.760], ["met4", 1666.120, 1.000], ["met4", 1610.920, 1196.760], ["met4", 1610.920, 1.000],
-    ["met4", 1555.720, 1196.760], ["met4", 1555.720, 1.000], ["met4", 1500.520, 1196.760], ["met4", 1500.520, 1.000],
-    ["met4", 1445.320, 1196.760], ["met4", 1445.320, 1.000], ["met4", 1390.120, 1196.760], ["met4", 1390.120, 1.000],
-    ["met4", 1334.920, 1196.760], ["met4", 1334.920, 1.000], ["met4", 1279.720, 1.000], ["met4", 1279.720, 1196.760],
-    ["met4", 1224.520, 1196.760], ["met4", 1224.520, 1.000], ["met4", 1169.320, 1196.760], ["met4", 1169.320, 1.000],
-    ["met4", 1114.120, 1196.760], ["met4", 1114.120, 1.000], ["met4", 1058.920, 1196.760], ["met4", 1058.920, 1.000],
-    ["met4", 1003.720, 1196.760], ["met4", 1003.720, 1.000], ["met4", 948.520, 1196.760], ["met4", 948.520, 1.000],
-    ["met4", 893.320, 1196.760], ["met4", 893.320, 1.000], ["met4", 838.120, 1196.760], ["met4", 838.120, 1.000],
-    ["met4", 782.920, 1196.760], ["met4", 782.920, 1.000], ["met4", 727.720, 1196.760], ["met4", 727.720, 1.000],
-    ["met4", 672.520, 1196.760], ["met4", 672.520, 1.000], ["met4", 617.320, 1196.760], ["met4", 617.320, 1.000],
-    ["met4", 562.120, 1196.760], ["met4", 562.120, 1.000], ["met4", 506.920, 1196.760], ["met4", 506.920, 1.000],
-    ["met4", 451.720, 1196.760], ["met4", 451.720, 1.000], ["met4", 396.520, 1196.760], ["met4", 396.520, 1.000],
-    ["met4", 341.320, 1196.760], ["met4", 341.320, 1.000], ["met4", 286.120, 1196.760], ["met4", 286.120, 1.000],
-    ["met4", 230.920, 1196.760], ["met4", 230.920, 1.000], ["met4", 175.720, 1196.760], ["met4", 175.720, 1.000],
-    ["met4", 120.520, 1196.760], ["met4", 120.520, 1.000], ["met4", 65.320, 1196.760], ["met4", 65.320, 1.000]
+    ["met5", 1.000, 1120.680], ["met5", 4573.920, 1120.680], ["met5", 1.000, 1066.280], ["met5", 4573.920, 1066.280],
+    ["met5", 1.000, 1011.880], ["met5", 4573.920, 1011.880], ["met5", 1.000, 957.480], ["met5", 4573.920, 957.480],
+    ["met5", 1.000, 903.080], ["met5", 4573.920, 903.080], ["met5", 1.000, 848.680], ["met5", 4573.920, 848.680],
+    ["met5", 1.000, 794.280], ["met5", 4573.920, 794.280], ["met5", 1.000, 739.880], ["met5", 4573.920, 739.880],
+    ["met5", 1.000, 685.480], ["met5", 4573.920, 685.480], ["met5", 1.000, 631.080], ["met5", 4573.920, 631.080],
+    ["met5", 1.000, 576.680], ["met5", 4573.920, 576.680], ["met5", 1.000, 522.280], ["met5", 4573.920, 522.280],
+    ["met5", 1.000, 467.880], ["met5", 4573.920, 467.880], ["met5", 1.000, 413.480], ["met5", 4573.920, 413.480],
+    ["met5", 1.000, 359.080], ["met5", 4573.920, 359.080], ["met5", 1.000, 304.680], ["met5", 4573.920, 304.680],
+    ["met5", 1.000, 250.280], ["met5", 4573.920, 250.280], ["met5", 1.000, 195.880], ["met5", 4573.920, 195.880],
+    ["met5", 1.000, 141.480], ["met5", 4573.920, 141.480], ["met5", 1.000, 87.080], ["met5", 4573.920, 87.080],
+    ["met4", 4536.520, 1158.680], ["met4", 4536.520, 1.000], ["met4", 4481.320, 1158.680], ["met4", 4481.320, 1.000],
+    ["met4", 4426.120, 1158.680], ["met4", 4426.120, 1.000], ["met4", 4370.920, 1158.680], ["met4", 4370.920, 1.000],
+    ["met4", 4315.720, 1158.680], ["met4", 4315.720, 1.000], ["met4", 4260.520, 1158.680], ["met4", 4260.520, 1.000],
+    ["met4", 4205.320, 1158.680], ["met4", 4205.320, 1.000], ["met4", 4150.120, 1158.680], ["met4", 4150.120, 1.000],
+    ["met4", 4094.920, 1158.680], ["met4", 4094.920, 1.000], ["met4", 4039.720, 1158.680], ["met4", 4039.720, 1.000],
+    ["met4", 3984.520, 1158.680], ["met4", 3984.520, 1.000], ["met4", 3929.320, 1158.680], ["met4", 3929.320, 1.000],
+    ["met4", 3874.120, 1158.680], ["met4", 3874.120, 1.000], ["met4", 3818.920, 1158.680], ["met4", 3818.920, 1.000],
+    ["met4", 3763.720, 1158.680], ["met4", 3763.720, 1.000], ["met4", 3708.520, 1158.680], ["met4", 3708.520, 1.000],
+    ["met4", 3653.320, 1158.680], ["met4", 3653.320, 1.000], ["met4", 3598.120, 1158.680], ["met4", 3598.120, 1.000],
+    ["met4", 3542.920, 1158.680], ["met4", 3542.920, 1.000], ["met4", 3487.720, 1158.680], ["met4", 3487.720, 1.000],
+    ["met4", 3432.520, 1158.680], ["met4", 3432.520, 1.000], ["met4", 3377.320, 1158.680], ["met4", 3377.320, 1.000],
+    ["met4", 3322.120, 1158.680], ["met4", 3322.120, 1.000], ["met4", 3266.920, 1158.680], ["met4", 3266.920, 1.000],
+    ["met4", 3211.720, 1158.680], ["met4", 3211.720, 1.000], ["met4", 3156.520, 1158.680], ["met4", 3156.520, 1.000],
+    ["met4", 3101.320, 1158.680], ["met4", 3101.320, 1.000], ["met4", 3046.120, 1158.680], ["met4", 3046.120, 1.000],
+    ["met4", 2990.920, 1158.680], ["met4", 2990.920, 1.000], ["met4", 2935.720, 1158.680], ["met4", 2935.720, 1.000],
+    ["met4", 2880.520, 1158.680], ["met4", 2880.520, 1.000], ["met4", 2825.320, 1158.680], ["met4", 2825.320, 1.000],
+    ["met4", 2770.120, 1158.680], ["met4", 2770.120, 1.000], ["met4", 2714.920, 1158.680], ["met4", 2714.920, 1.000],
+    ["met4", 2659.720, 1158.680], ["met4", 2659.720, 1.000], ["met4", 2604.520, 1158.680], ["met4", 2604.520, 1.000],
+    ["met4", 2549.320, 1158.680], ["met4", 2549.320, 1.000], ["met4", 2494.120, 1158.680], ["met4", 2494.120, 1.000],
+    ["met4", 2438.920, 1158.680], ["met4", 2438.920, 1.000], ["met4", 2383.720, 1158.680], ["met4", 2383.720, 1.000],
+    ["met4", 2328.520, 1158.680], ["met4", 2328.520, 1.000], ["met4", 2273.320, 1158.680], ["met4", 2273.320, 1.000],
+    ["met4", 2218.120, 1158.680], ["met4", 2218.120, 1.000], ["met4", 2162.920, 1158.680], ["met4", 2162.920, 1.000],
+    ["met4", 2107.720, 1158.680], ["met4", 2107.720, 1.000], ["met4", 2052.520, 1158.680], ["met4", 2052.520, 1.000],
+    ["met4", 1997.320, 1158.680], ["met4", 1997.320, 1.000], ["met4", 1942.120, 1158.680], ["met4", 1942.120, 1.000],
+    ["met4", 1886.920, 1158.680], ["met4", 1886.920, 1.000], ["met4", 1831.720, 1158.680], ["met4", 1831.720, 1.000],
+    ["met4", 1776.520, 1.000], ["met4", 1776.520, 1158.680], ["met4", 1721.320, 1158.680], ["met4", 1721.320, 1.000],
+    ["met4", 1666.120, 1158.680], ["met4", 1666.120, 1.000], ["met4", 1610.920, 1158.680], ["met4", 1610.920, 1.000],
+    ["met4", 1555.720, 1158.680], ["met4", 1555.720, 1.000], ["met4", 1500.520, 1158.680], ["met4", 1500.520, 1.000],
+    ["met4", 1445.320, 1158.680], ["met4", 1445.320, 1.000], ["met4", 1390.120, 1158.680], ["met4", 1390.120, 1.000],
+    ["met4", 1334.920, 1158.680], ["met4", 1334.920, 1.000], ["met4", 1279.720, 1.000], ["met4", 1279.720, 1158.680],
+    ["met4", 1224.520, 1158.680], ["met4", 1224.520, 1.000], ["met4", 1169.320, 1158.680], ["met4", 1169.320, 1.000],
+    ["met4", 1114.120, 1158.680], ["met4", 1114.120, 1.000], ["met4", 1058.920, 1158.680], ["met4", 1058.920, 1.000],
+    ["met4", 1003.720, 1158.680], ["met4", 1003.720, 1.000], ["met4", 948.520, 1158.680], ["met4", 948.520, 1.000],
+    ["met4", 893.320, 1158.680], ["met4", 893.320, 1.000], ["met4", 838.120, 1158.680], ["met4", 838.120, 1.000],
+    ["met4", 782.920, 1158.680], ["met4", 782.920, 1.000], ["met4", 727.720, 1158.680], ["met4", 727.720, 1.000],
+    ["met4", 672.520, 1158.680], ["met4", 672.520, 1.000], ["met4", 617.320, 1158.680], ["met4", 617.320, 1.000],
+    ["met4", 562.120, 1158.680], ["met4", 562.120, 1.000], ["met4", 506.920, 1158.680], ["met4", 506.920, 1.000],
+    ["met4", 451.720, 1158.680], ["met4", 451.720, 1.000], ["met4", 396.520, 1158.680], ["met4", 396.520, 1.000],
+    ["met4", 341.320, 1158.680], ["met4", 341.320, 1.000], ["met4", 286.120, 1158.680], ["met4", 286.120, 1.000],
+    ["met4", 230.920, 1158.680], ["met4", 230.920, 1.000], ["met4", 175.720, 1158.680], ["met4", 175.720, 1.000],
+    ["met4", 120.520, 1158.680], ["met4", 120.520, 1.000], ["met4", 65.320, 1158.680], ["met4", 65.320, 1.000]
 ]
 sources.VGND = [
-    ["met5", 1.000, 1180.480], ["met5", 4725.260, 1180.480], ["met5", 1.000, 1126.080], ["met5", 4725.260, 1126.080],
-    ["met5", 1.000, 1071.680], ["met5", 4725.260, 1071.680], ["met5", 1.000, 1017.280], ["met5", 4725.260, 1017.280],
-    ["met5", 1.000, 962.880], ["met5", 4725.260, 962.880], ["met5", 1.000, 908.480], ["met5", 4725.260, 908.480],
-    ["met5", 1.000, 854.080], ["met5", 4725.260, 854.080], ["met5", 1.000, 799.680], ["met5", 4725.260, 799.680],
-    ["met5", 1.000, 745.280], ["met5", 4725.260, 745.280], ["met5", 1.000, 690.880], ["met5", 4725.260, 690.880],
-    ["met5", 1.000, 636.480], ["met5", 4725.260, 636.480], ["met5", 1.000, 582.080], ["met5", 4725.260, 582.080],
-    ["met5", 1.000, 527.680], ["met5", 4725.260, 527.680], ["met5", 1.000, 473.280], ["met5", 4725.260, 473.280],
-    ["met5", 1.000, 418.880], ["met5", 4725.260, 418.880], ["met5", 1.000, 364.480], ["met5", 4725.260, 364.480],
-    ["met5", 1.000, 310.080], ["met5", 4725.260, 310.080], ["met5", 1.000, 255.680], ["met5", 4725.260, 255.680],
-    ["met5", 1.000, 201.280], ["met5", 4725.260, 201.280], ["met5", 1.000, 146.880], ["met5", 4725.260, 146.880],
-    ["met5", 1.000, 92.480], ["met5", 4725.260, 92.480], ["met5", 1.000, 38.080], ["met5", 4725.260, 38.080],
-    ["met4", 4674.520, 1196.760], ["met4", 4674.520, 1.000], ["met4", 4619.320, 1196.760], ["met4", 4619.320, 1.000],
-    ["met4", 4564.120, 1196.760], ["met4", 4564.120, 1.000], ["met4", 4508.920, 1196.760], ["met4", 4508.920, 1.000],
-    ["met4", 4453.720, 1196.760], ["met4", 4453.720, 1.000], ["met4", 4398.520, 1196.760], ["met4", 4398.520, 1.000],
-    ["met4", 4343.320, 1196.760], ["met4", 4343.320, 1.000], ["met4", 4288.120, 1196.760], ["met4", 4288.120, 1.000],
-    ["met4", 4232.920, 1196.760], ["met4", 4232.920, 1.000], ["met4", 4177.720, 1196.760], ["met4", 4177.720, 1.000],
-    ["met4", 4122.520, 1196.760], ["met4", 4122.520, 1.000], ["met4", 4067.320, 1196.760], ["met4", 4067.320, 1.000],
-    ["met4", 4012.120, 1196.760], ["met4", 4012.120, 1.000], ["met4", 3956.920, 1.000], ["met4", 3956.920, 1196.760],
-    ["met4", 3901.720, 1196.760], ["met4", 3901.720, 1.000], ["met4", 3846.520, 1196.760], ["met4", 3846.520, 1.000],
-    ["met4", 3791.320, 1196.760], ["met4", 3791.320, 1.000], ["met4", 3736.120, 1196.760], ["met4", 3736.120, 1.000],
-    ["met4", 3680.920, 1196.760], ["met4", 3680.920, 1.000], ["met4", 3625.720, 1196.760], ["met4", 3625.720, 1.000],
-    ["met4", 3570.520, 1196.760], ["met4", 3570.520, 1.000], ["met4", 3515.320, 1196.760], ["met4", 3515.320, 1.000],
-    ["met4", 3460.120, 1196.760], ["met4", 3460.120, 1.000], ["met4", 3404.920, 1196.760], ["met4", 3404.920, 1.000],
-    ["met4", 3349.720, 1196.760], ["met4", 3349.720, 1.000], ["met4", 3294.520, 1196.760], ["met4", 3294.520, 1.000],
-    ["met4", 3239.320, 1.000], ["met4", 3239.320, 1196.760], ["met4", 3184.120, 1196.760], ["met4", 3184.120, 1.000],
-    ["met4", 3128.920, 1196.760], ["met4", 3128.920, 1.000], ["met4", 3073.720, 1196.760], ["met4", 3073.720, 1.000],
-    ["met4", 3018.520, 1196.760], ["met4", 3018.520, 1.000], ["met4", 2963.320, 1196.760], ["met4", 2963.320, 1.000],
-    ["met4", 2908.120, 1196.760], ["met4", 2908.120, 1.000], ["met4", 2852.920, 1196.760], ["met4", 2852.920, 1.000],
-    ["met4", 2797.720, 1196.760], ["met4", 2797.720, 1.000], ["met4", 2742.520, 1196.760], ["met4", 2742.520, 1.000],
-    ["met4", 2687.320, 1196.760], ["met4", 2687.320, 1.000], ["met4", 2632.120, 1196.760], ["met4", 2632.120, 1.000],
-    ["met4", 2576.920, 1196.760], ["met4", 2576.920, 1.000], ["met4", 2521.720, 1.000], ["met4", 2521.720, 1196.760],
-    ["met4", 2466.520, 1196.760], ["met4", 2466.520, 1.000], ["met4", 2411.320, 1196.760], ["met4", 2411.320, 1.000],
-    ["met4", 2356.120, 1196.760], ["met4", 2356.120, 1.000], ["met4", 2300.920, 1196.760], ["met4", 2300.920, 1.000],
-    ["met4", 2245.720, 1196.760], ["met4", 2245.720, 1.000], ["met4", 2190.520, 1196.760], ["met4", 2190.520, 1.000],
-    ["met4", 2135.320, 1196.760], ["met4", 2135.320, 1.000], ["met4", 2080.120, 1196.760], ["met4", 2080.120, 1.000],
-    ["met4", 2024.920, 1196.760], ["met4", 2024.920, 1.000], ["met4", 1969.720, 1196.760], ["met4", 1969.720, 1.000],
-    ["met4", 1914.520, 1196.760], ["met4", 1914.520, 1.000], ["met4", 1859.320, 1196.760], ["met4", 1859.320, 1.000],
-    ["met4", 1804.120, 1.000], ["met4", 1804.120, 1196.760], ["met4", 1748.920, 1196.760], ["met4", 1748.920, 1.000],
-    ["met4", 1693.720, 1196.760], ["met4", 1693.720, 1.000], ["met4", 1638.520, 1196.760], ["met4", 1638.520, 1.000],
-    ["met4", 1583.320, 1196.760], ["met4", 1583.320, 1.000], ["met4", 1528.120, 1196.760], ["met4", 1528.120, 1.000],
-    ["met4", 1472.920, 1196.760], ["met4", 1472.920, 1.000], ["met4", 1417.720, 1196.760], ["met4", 1417.720, 1.000],
-    ["met4", 1362.520, 1196.760], ["met4", 1362.520, 1.000], ["met4", 1307.320, 1196.760], ["met4", 1307.320, 1.000],
-    ["met4", 1252.120, 1196.760], ["met4", 1252.120, 1.000], ["met4", 1196.920, 1196.760], ["met4", 1196.920, 1.000],
-    ["met4", 1141.720, 1196.760], ["met4", 1141.720, 1.000], ["met4", 1086.520, 1196.760], ["met4", 1086.520, 1.000],
-    ["met4", 1031.320, 1196.760], ["met4", 1031.320, 1.000], ["met4", 976.120, 1196.760], ["met4", 976.120, 1.000],
-    ["met4", 920.920, 1196.760], ["met4", 920.920, 1.000], ["met4", 865.720, 1196.760], ["met4", 865.720, 1.000],
-    ["met4", 810.520, 1196.760], ["met4", 810.520, 1.000], ["met4", 755.320, 1.000], ["met4", 755.320, 1196.760],
-    ["met4", 700.120, 1196.760], ["met4", 700.120, 1.000], ["met4", 644.920, 1196.760], ["met4", 644.920, 1.000],
-    ["met4", 589.720, 1196.760], ["met4", 589.720, 1.000], ["met4", 534.520, 1196.760], ["met4", 534.520, 1.000],
-    ["met4", 479.320, 1196.760], ["met4", 479.320, 1.000], ["met4", 424.120, 1196.760], ["met4", 424.120, 1.000],
-    ["met4", 368.920, 1196.760], ["met4", 368.920, 1.000], ["met4", 313.720, 1196.760], ["met4", 313.720, 1.000],
-    ["met4", 258.520, 1196.760], ["met4", 258.520, 1.000], ["met4", 203.320, 1196.760], ["met4", 203.320, 1.000],
-    ["met4", 148.120, 1196.760], ["met4", 148.120, 1.000], ["met4", 92.920, 1196.760], ["met4", 92.920, 1.000],
-    ["met4", 37.720, 1.000], ["met4", 37.720, 1196.760]
+    ["met5", 1.000, 1093.480], ["met5", 4573.920, 1093.480], ["met5", 1.000, 1039.080], ["met5", 4573.920, 1039.080],
+    ["met5", 1.000, 984.680], ["met5", 4573.920, 984.680], ["met5", 1.000, 930.280], ["met5", 4573.920, 930.280],
+    ["met5", 1.000, 875.880], ["met5", 4573.920, 875.880], ["met5", 1.000, 821.480], ["met5", 4573.920, 821.480],
+    ["met5", 1.000, 767.080], ["met5", 4573.920, 767.080], ["met5", 1.000, 712.680], ["met5", 4573.920, 712.680],
+    ["met5", 1.000, 658.280], ["met5", 4573.920, 658.280], ["met5", 1.000, 603.880], ["met5", 4573.920, 603.880],
+    ["met5", 1.000, 549.480], ["met5", 4573.920, 549.480], ["met5", 1.000, 495.080], ["met5", 4573.920, 495.080],
+    ["met5", 1.000, 440.680], ["met5", 4573.920, 440.680], ["met5", 1.000, 386.280], ["met5", 4573.920, 386.280],
+    ["met5", 1.000, 331.880], ["met5", 4573.920, 331.880], ["met5", 1.000, 277.480], ["met5", 4573.920, 277.480],
+    ["met5", 1.000, 223.080], ["met5", 4573.920, 223.080], ["met5", 1.000, 168.680], ["met5", 4573.920, 168.680],
+    ["met5", 1.000, 114.280], ["met5", 4573.920, 114.280], ["met5", 1.000, 59.880], ["met5", 4573.920, 59.880],
+    ["met4", 4564.120, 1.000], ["met4", 4564.120, 1158.680], ["met4", 4508.920, 1158.680], ["met4", 4508.920, 1.000],
+    ["met4", 4453.720, 1158.680], ["met4", 4453.720, 1.000], ["met4", 4398.520, 1158.680], ["met4", 4398.520, 1.000],
+    ["met4", 4343.320, 1158.680], ["met4", 4343.320, 1.000], ["met4", 4288.120, 1158.680], ["met4", 4288.120, 1.000],
+    ["met4", 4232.920, 1158.680], ["met4", 4232.920, 1.000], ["met4", 4177.720, 1158.680], ["met4", 4177.720, 1.000],
+    ["met4", 4122.520, 1158.680], ["met4", 4122.520, 1.000], ["met4", 4067.320, 1158.680], ["met4", 4067.320, 1.000],
+    ["met4", 4012.120, 1158.680], ["met4", 4012.120, 1.000], ["met4", 3956.920, 1158.680], ["met4", 3956.920, 1.000],
+    ["met4", 3901.720, 1158.680], ["met4", 3901.720, 1.000], ["met4", 3846.520, 1158.680], ["met4", 3846.520, 1.000],
+    ["met4", 3791.320, 1158.680], ["met4", 3791.320, 1.000], ["met4", 3736.120, 1158.680], ["met4", 3736.120, 1.000],
+    ["met4", 3680.920, 1158.680], ["met4", 3680.920, 1.000], ["met4", 3625.720, 1158.680], ["met4", 3625.720, 1.000],
+    ["met4", 3570.520, 1158.680], ["met4", 3570.520, 1.000], ["met4", 3515.320, 1158.680], ["met4", 3515.320, 1.000],
+    ["met4", 3460.120, 1158.680], ["met4", 3460.120, 1.000], ["met4", 3404.920, 1158.680], ["met4", 3404.920, 1.000],
+    ["met4", 3349.720, 1158.680], ["met4", 3349.720, 1.000], ["met4", 3294.520, 1158.680], ["met4", 3294.520, 1.000],
+    ["met4", 3239.320, 1158.680], ["met4", 3239.320, 1.000], ["met4", 3184.120, 1158.680], ["met4", 3184.120, 1.000],
+    ["met4", 3128.920, 1158.680], ["met4", 3128.920, 1.000], ["met4", 3073.720, 1158.680], ["met4", 3073.720, 1.000],
+    ["met4", 3018.520, 1158.680], ["met4", 3018.520, 1.000], ["met4", 2963.320, 1158.680], ["met4", 2963.320, 1.000],
+    ["met4", 2908.120, 1158.680], ["met4", 2908.120, 1.000], ["met4", 2852.920, 1158.680], ["met4", 2852.920, 1.000],
+    ["met4", 2797.720, 1158.680], ["met4", 2797.720, 1.000], ["met4", 2742.520, 1158.680], ["met4", 2742.520, 1.000],
+    ["met4", 2687.320, 1158.680], ["met4", 2687.320, 1.000], ["met4", 2632.120, 1158.680], ["met4", 2632.120, 1.000],
+    ["met4", 2576.920, 1158.680], ["met4", 2576.920, 1.000], ["met4", 2521.720, 1158.680], ["met4", 2521.720, 1.000],
+    ["met4", 2466.520, 1158.680], ["met4", 2466.520, 1.000], ["met4", 2411.320, 1158.680], ["met4", 2411.320, 1.000],
+    ["met4", 2356.120, 1158.680], ["met4", 2356.120, 1.000], ["met4", 2300.920, 1158.680], ["met4", 2300.920, 1.000],
+    ["met4", 2245.720, 1158.680], ["met4", 2245.720, 1.000], ["met4", 2190.520, 1158.680], ["met4", 2190.520, 1.000],
+    ["met4", 2135.320, 1158.680], ["met4", 2135.320, 1.000], ["met4", 2080.120, 1158.680], ["met4", 2080.120, 1.000],
+    ["met4", 2024.920, 1158.680], ["met4", 2024.920, 1.000], ["met4", 1969.720, 1158.680], ["met4", 1969.720, 1.000],
+    ["met4", 1914.520, 1158.680], ["met4", 1914.520, 1.000], ["met4", 1859.320, 1158.680], ["met4", 1859.320, 1.000],
+    ["met4", 1804.120, 1158.680], ["met4", 1804.120, 1.000], ["met4", 1748.920, 1158.680], ["met4", 1748.920, 1.000],
+    ["met4", 1693.720, 1158.680], ["met4", 1693.720, 1.000], ["met4", 1638.520, 1158.680], ["met4", 1638.520, 1.000],
+    ["met4", 1583.320, 1158.680], ["met4", 1583.320, 1.000], ["met4", 1528.120, 1158.680], ["met4", 1528.120, 1.000],
+    ["met4", 1472.920, 1158.680], ["met4", 1472.920, 1.000], ["met4", 1417.720, 1158.680], ["met4", 1417.720, 1.000],
+    ["met4", 1362.520, 1158.680], ["met4", 1362.520, 1.000], ["met4", 1307.320, 1158.680], ["met4", 1307.320, 1.000],
+    ["met4", 1252.120, 1158.680], ["met4", 1252.120, 1.000], ["met4", 1196.920, 1158.680], ["met4", 1196.920, 1.000],
+    ["met4", 1141.720, 1158.680], ["met4", 1141.720, 1.000], ["met4", 1086.520, 1158.680], ["met4", 1086.520, 1.000],
+    ["met4", 1031.320, 1158.680], ["met4", 1031.320, 1.000], ["met4", 976.120, 1158.680], ["met4", 976.120, 1.000],
+    ["met4", 920.920, 1158.680], ["met4", 920.920, 1.000], ["met4", 865.720, 1158.680], ["met4", 865.720, 1.000],
+    ["met4", 810.520, 1158.680], ["met4", 810.520, 1.000], ["met4", 755.320, 1.000], ["met4", 755.320, 1158.680],
+    ["met4", 700.120, 1158.680], ["met4", 700.120, 1.000], ["met4", 644.920, 1158.680], ["met4", 644.920, 1.000],
+    ["met4", 589.720, 1158.680], ["met4", 589.720, 1.000], ["met4", 534.520, 1158.680], ["met4", 534.520, 1.000],
+    ["met4", 479.320, 1158.680], ["met4", 479.320, 1.000], ["met4", 424.120, 1158.680], ["met4", 424.120, 1.000],
+    ["met4", 368.920, 1158.680], ["met4", 368.920, 1.000], ["met4", 313.720, 1158.680], ["met4", 313.720, 1.000],
+    ["met4", 258.520, 1158.680], ["met4", 258.520, 1.000], ["met4", 203.320, 1158.680], ["met4", 203.320, 1.000],
+    ["met4", 148.120, 1158.680], ["met4", 148.120, 1.000], ["met4", 92.920, 1158.680], ["met4", 92.920, 1.000],
+    ["met4", 37.720, 1.000], ["met4", 37.720, 1158.680]
 ]
