@@ -239,7 +239,7 @@ CHAIN_FILE := $(FLOW_BUILD)/reports/scan_chains.txt
 
 signoff: $(STAMPS)/finish.$(FINISH_KEY)
 	status=0; \
-	signoff run signoff/hebe.toml -j 8 --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/hebe.toml -j 8 --record --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
