@@ -488,9 +488,26 @@ with the tree builder below the trunk taps. From the ss Liberty a ``clkbuf_16``
 stage costs about 0.25 ns plus 1.0 ns/pF, so segments of 1.5 to 2 mm cost 0.35
 to 0.4 ns/mm. The budget is 0.35 ns (multiplexer), 1.7 ns (4.5 mm of trunk),
 0.45 ns (tap driver or clock gate) and 0.4 ns (leaf), 2.9 ns in all, or about
-3.05 ns with the 5% derate. ``axi_clk`` is balanced to within 0.3 ns of the
-core tree's mean arrival, so the timed 2:1 paths need no hold buffers on every
-bit.
+3.05 ns with the 5% derate. Routed, each band driver and spine driver carries
+about 2.3 mm of met3, mostly coupling capacitance at minimum spacing (0.45 pF
+in r13). The trunk and spine wires therefore take a non-default rule of three
+times the minimum spacing on met3 and met4, which brings their load to about
+0.4 pF. The drivers still pass a slew of about 0.6 ns, so the routed insertion
+is about 4.0 ns, a listed miss (``runs/r16_core_trunk.rst``).
+
+In ``shift`` mode ``scan_clk`` reaches every domain through its root
+multiplexer, and the lane trees are about 2 ns shallower than the core trunk.
+Delay cells on each lane multiplexer's ``scan_clk`` input make up that
+difference at the clock tree stage (three cells per lane: two
+``clkdlybuf4s50_2`` of about 0.92 ns and one ``clkbuf_8`` of about 0.25 ns at
+ss), so the lane-to-core paths meet hold in ``shift`` and the lane port
+registers stay within the port skew limit. The functional lane clocks do not
+pass through these cells.
+
+``axi_clk`` is balanced to within 0.3 ns of the core tree's mean arrival, so
+the timed 2:1 paths need no hold buffers on every bit. Delay cells at its root
+are added at the clock tree stage on estimates, and the first ECO round adds
+``clkbuf_8`` cells there if the extracted offset still exceeds the target.
 
 Wire model
 ----------

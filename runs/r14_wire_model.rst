@@ -186,3 +186,22 @@ missing from the SPEF, on a failed estimate, and on a fitted figure that is
 not positive. Three bad inputs were run: a SPEF with one resistor line cut
 short, ``4_place.odb`` in place of the routed database, and a missing SRAM
 Liberty folder. Each stopped with exit code 1.
+
+Runs with the fitted figures
+----------------------------
+
+The next two runs used the fitted file from placement on. Their global-route
+estimate, after the repair at that stage, came within about 0.1 ns of the
+extraction of the detailed route, before the ECO, at ss:
+
+============================= ================= ================== ==========
+run                           global route      extracted route    error
+============================= ================= ================== ==========
+r13 (technology LEF figures)  -0.060            -1.456             +1.40
+r14 (fitted)                  -0.438            -0.352             -0.09
+final run (fitted)            -0.201            -0.232             +0.03
+============================= ================= ================== ==========
+
+The clock tree stage put the core clock's latest sink at 4.241 ns in the final
+run and 4.22 ns in r14, against 4.017 ns routed and extracted in r14. The
+figures were not fitted again on these runs.
