@@ -18,4 +18,13 @@ check                    bad input                                 what it print
 ``scan_shift_sim.py``    wrong chain length given                   ``first known bit after 6 shifts, expected 7``
 ``hebe_model.py check``  5b/6b table entry 101001 changed           6 failures (disparity, round trip, lane round trip)
 ``make cases``           generator seed changed from 2024 to 2025   ``git diff --exit-code`` lists 10 changed case files
+``gray_report.tcl``      ``POINTER_LIMIT_NS=0.9`` at ss on r13         7 FAIL lines (pointer delays over 0.9 ns)
+``gray_report.tcl``      ss SPEF given with ``CORNER=ff``              FAIL, the SPEF names the other corner
+``gray_report.tcl``      a write-pointer first stage renamed           ``has 3 first-stage flops, not 4``
+``latency_table.py``     r13 netlist with lane 2 bit 0 tied to 0       the bench's word lock error, then FAIL
+``wire_rc.py``           SPEF with one resistor line cut short         ``unparsed resistor line``
+``wire_rc.py``           ``4_place.odb`` as the routed database        ``no routed net with a SPEF entry``
+``handoff_check_lef.py`` LEF without ``irq`` and without met3 OBS      FAIL on the missing pin and layer
+``handoff_check_lef.py`` one pin moved 10 um off the edge              FAIL, pin not on the block edge
+``handoff_sdc.tcl``      ``axi_outside_late`` raised by 0.1 ns       FAIL, AXI port rows differ from the original by 0.1 ns
 ======================== ========================================= ===========================================================
