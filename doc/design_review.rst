@@ -81,10 +81,12 @@ yet.
      - serious
      - A root multiplexer at mid-height in the west channel, one trunk of
        ``clkbuf_16`` stages in each band, and the clock gates as rib drivers.
-     - ``scripts/clock_report.tcl``: 3.274 ns and 0.453 ns at the clock tree
-       stage (r12), but 4.100 ns and 0.555 ns routed and extracted (r13), so the
-       insertion cap is still missed on a routed layout (listed as pending;
-       the trunk's spine stages drive 0.45 pF with 0.7 ns of slew)
+       The trunk and spine wires take three times the minimum spacing.
+     - ``scripts/clock_report.tcl``: 4.100 ns and 0.555 ns routed and extracted
+       (r13), 4.017 ns and 0.546 ns with the spacing rule (r14); spine
+       repeaters made it worse (4.384 against 4.241 ns at the tree stage,
+       r16). Still missed by about 0.5 ns and listed as pending
+       (``runs/r16_core_trunk.rst``)
    * - D8
      - ``set_max_delay -datapath_only`` is not an OpenSTA option.
      - minor
@@ -95,19 +97,22 @@ yet.
      - minor
      - The width comes from the measured area, the channels go toward 10 um, and
        any utilization or area miss is listed with its figure. Global routing
-       then showed that 10.9 um channels overflow (r06), so they are 40 um
-       (r10): the row sets the width at 4,706 um and utilization is 42.2%,
-       a listed miss.
+       showed that equal 10.9 um channels overflow (r06), so each channel is now
+       sized to the nets that cross it (50 um west; 40, 30, 10.9, 15, 10.9,
+       10.9 and 10.9 um east of the macros): die 4,575 x 1,160 um (5.31 mm2)
+       against 5.08 mm2, a listed miss.
      - ``scripts/check_floorplan.py`` in CI (placement) and in ``make
-       own-checks`` (final database); runs r01 and r06 to r10
+       own-checks`` (final database); runs r06 to r10 and r15
+       (``runs/r15_outline_channels.rst``)
    * - D10
      - A local ``axi_clk`` tree forces hold buffers on every 2:1 bit.
      - minor
-     - The ``axi_clk`` tree is balanced to the core tree within 0.3 ns.
-     - ``scripts/clock_report.tcl``: within 0.125 ns at the clock tree stage
-       (r12), but ``axi_clk`` arrives 0.765 ns before ``core_clk`` routed (r13),
-       because the core trunk grows once extracted and the balancing was judged
-       on estimates (listed as pending)
+     - The ``axi_clk`` tree is balanced to the core tree within 0.3 ns, on the
+       fitted wire model at the clock tree stage and again on the extraction in
+       the first ECO round.
+     - ``scripts/clock_report.tcl``: 0.765 ns early routed in r13 (balanced on
+       LEF wire figures), 0.222 ns late routed in r14 with the fitted wire model
+       (limit 0.3)
    * - D11
      - The lane-to-snapshot latency had no stated reference, so the 20-reset
        test could not be judged.

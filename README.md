@@ -114,6 +114,10 @@ KLayout with its Python module, Python 3 and the sky130A PDK with
 | `make finish` | fill, final database, netlist, extraction and GDS |
 | `make own-checks` | the project's own checks on the final layout: clock, Gray-bus and release-path reports, floorplan, scan flush, four-state run |
 | `make signoff` | every stage as its keys demand, the whole `signoff run signoff/hebe.toml`, then `make own-checks` (the stages of r12 and r13 took about two and a half hours from synthesis to the end of the sign-off run) |
+| `make handoff` | the hand-off views from the final database into `build/handoff` (GDS, abstract LEF, netlists, SPEF at three RC corners, self-contained SDC per mode and corner, timing models), each checked |
+| `make gray-bus-report` | `runs/gray_bus_report.txt` from the final layout at ss and ff |
+| `make latency-table` | `runs/latency_results.rst`, the bench's 20-reset latency run on the RTL and on the final netlist |
+| `make unit-image` | the layout picture with the units in colour |
 | `make model` | the model's self-check and the iteration budget |
 
 `build/` holds every result and is not committed. Each stage saves its
