@@ -9,73 +9,83 @@ and fits eight complex tap weights that it loads into the canceller's DAC bank.
 It is one flat block in sky130hd at 82 MHz, with about 41,500 standard cells and
 seven SRAM macros in a 4:1 strip.
 
-![routed design](runs/r13_routed.png)
+![units of the r13 layout](runs/r13_units.png)
 
-*Run r13: the routed design, the seven SRAMs in one row with 40 um channels, lane groups under their PHYs on the south edge.*
+*Run r13's layout (4,726 x 1,198 um): standard cells coloured by unit, the seven SRAMs named, the core clock trunks in black. r17's outline is 4,575 x 1,160 um.*
 
-**Status: not signed off.** The current RTL has been taken through the whole
-flow (scan, designed clock trunks, routing on met1 to met4, two ECO rounds,
-fill and GDS) and a whole `signoff run` has completed on the routed GDS in
-both modes (`func`, `shift`) at every corner (run r13). 22 checks pass,
-among them bench, equivalence with the synthesized netlist, gate-level
-simulation, coverage, mutants, structure, crossings, placement, routing,
-antenna, LVS, parasitics, power, IR and the constraint checks. It ended in
-`SIGNOFF FAIL` because `signoff/pending` still held an antenna row that r13
-no longer needed; that row is removed, and the open items are: setup
-(-0.879 ns at ss on 9 endpoints), hold in `shift` (-1.205 ns on lane-to-core
-synchronizer inputs), slew and capacitance (740 pins at ss, led by nets that
-the antenna diodes load), the shift-mode port skew of `scan_clk` (1.505 ns
-against 1.5), the RTL comparison (registers that synthesis renamed) and 15
-npc.2 spacings in the GDS. The core clock misses its insertion cap routed
-(4.100 ns against 3.5) and `axi_clk` arrives 0.765 ns before it (limit 0.3).
-Utilization is 42.9% against 46%, because the channels that routing needs
-make the macro row wider than the 46% strip. Every miss stands in
-`signoff/pending` with its figure. r13's run was made in a copy of the
-checkout beside it, where `lock` had no locked limits to compare and was not
-applicable; in the run on r12 from the checkout, `lock` passed. The RTL is
-frozen (below).
+## Status
 
-## RTL freeze
+**Not signed off.** r13 (commit f6f0cab) was the last layout through a whole
+`signoff run`: 22 checks passed and setup, shift-mode hold, slew and
+capacitance, the shift-mode port skew, the RTL comparison and 15 npc.2
+spacings were open. Each of those was then fixed at its cause, and r17 takes
+the fixed flow of commit 640c840 through `make` in a fresh clone. At this
+commit r17 has passed synthesis to detailed routing (0 violations) and is in
+its ECO stage; its sign-off run has not been made yet, so no figure of r17
+below is a sign-off figure. `runs/r17_clean_signoff.rst` records it.
 
-The RTL is frozen at this commit; it has not changed since commit 555ac40,
-and r06 to r13 were all built from it. After freeze an RTL change needs a
-reason from a report, a review finding or a failing test.
+What changed after r13, each judged at placement or global route:
 
-| figure | value | source |
-|---|---|---|
-| standard cells after synthesis | 41,509 cells, 378,817 um2 | `signoff` size figure and the synthesis report, r13 |
-| standard cells as placed (scan flops and taps in, before repair) | 428,602 um2 | floorplan report, r13 |
-| standard cells in the final layout (fill left out) | 506,879 um2 | `signoff` figure cell_area_um2, r13 |
-| macros | 1,804,117 um2 | seven SRAMs |
-| core at 46% utilization and 4:1, from the placed cells | 4,457 x 1,114 um (4.97 mm2); die 4,477 x 1,134 um (5.08 mm2) | floorplan report |
-| core and die as built | core 4,706 x 1,178 um, die 4,726 x 1,198 um (5.66 mm2) | the macro row with 40 um channels sets the width (runs r08 to r10) |
+- a wire model fitted to the flow's own extraction, which brings the
+  global-route estimate within about 0.1 ns of the extracted route (it was
+  1.4 ns optimistic), `runs/r14_wire_model.rst`;
+- register and memory reads start their multiplexers from core registers
+  (r13's setup miss), one core cycle more on a register read;
+- delay cells on the lane muxes' `scan_clk` inputs, which balance the lane
+  trees to the core trunk in `shift`;
+- `axi_clk` balanced again on the extraction in the ECO;
+- registers keep the RTL's names through synthesis, `and2_0` (all 15 npc.2
+  spacings), `clkbuf_1`, `clkbuf_2`, `buf_1` and `buf_2` are not used, and
+  repair takes a 600 um maximum wire length;
+- the ECO legalizes around locked cells with tie cells free, and no longer
+  falls back to legalizing every cell;
+- each macro channel sized to the nets that cross it: die 5.31 mm2 from
+  5.66 mm2 (`runs/r15_outline_channels.rst`).
+
+Known misses: the die (5.31 mm2 against the 5.08 mm2 goal; one row of SRAMs
+with the bin update's crossings cannot reach it) and the core clock's
+insertion (about 4.0 ns against 3.5 ns on three trunks,
+`runs/r16_core_trunk.rst`).
 
 ## Targets
 
-Figures are from commit f6f0cab unless the run says otherwise (r13 is its layout).
-
 | target | limit | measured | run |
 |---|---|---|---|
-| iteration, last captured sample to `tap_load` | 5,400 cycles | 4,295 cycles at 3 taps per branch, 4,039 at 4 | bench `workload`, r13 sign-off run |
-| latency spread over 20 resets | 12.195 ns | 10.79 ns | bench `latency`, r13 sign-off run |
-| setup, ss, `func` | 0 ns | -0.879 ns routed (9 endpoints, AXI address decode to the register read mux) | r13 |
-| hold, `func`, every corner | 0 ns | met (+0.172 ns ss, +0.043 ns ff in the flow's extraction) | r13 |
-| hold, `shift` | 0 ns | -1.205 ns at ss, lane registers into core synchronizers on `scan_clk` | r13 |
-| `core_clk` insertion / skew | 3.5 / 0.7 ns | 4.100 / 0.555 ns routed; 3.274 / 0.453 ns at CTS | r13; r12 |
-| lane trees insertion / skew | 3.0 / 0.5 ns | at most 2.011 / 0.400 ns routed | r13 |
-| `axi_clk` balance to `core_clk` | 0.3 ns | 0.765 ns early routed; 0.125 ns at CTS | r13; r12 |
-| Gray pointers, launch to first synchronizer flop | 6.0 ns | at most 0.996 ns routed | r13 |
-| Gray pointer bit-to-bit spread | 2.0 ns | at most 0.236 ns routed | r13 |
-| elastic storage to core read register | 10 ns | at most 3.873 ns routed | r13 |
-| deskew release in one core cycle | 0 ns slack | +3.356 ns routed | r13 |
+| iteration, last captured sample to `tap_load` | 5,400 cycles | 4,295 cycles at 3 taps per branch | bench `workload`, RTL of b9e5af6 |
+| latency spread over 20 resets | 12.195 ns | 10.79 ns | bench `latency`, RTL of b9e5af6 |
+| setup, ss, `func` | 0 ns | -0.232 ns on the extracted route before the ECO (r13: -0.879 ns signed off) | r17 |
+| hold, `func` | 0 ns | +0.280 ns ss, +0.034 ns ff on the extracted route before the ECO | r17 |
+| hold, `shift` | 0 ns | -1.205 ns at ss in r13; lane trees balanced on `scan_clk` since, not yet measured routed | r13 |
+| `core_clk` insertion / skew | 3.5 / 0.7 ns | 4.030 / 0.573 ns on the extracted route | r17 |
+| lane trees insertion / skew | 3.0 / 0.5 ns | at most 2.036 / 0.437 ns on the extracted route | r17 |
+| `axi_clk` balance to `core_clk` | 0.3 ns | 0.202 ns behind, extracted route | r17 |
+| Gray pointers, launch to first synchronizer flop | 6.0 ns | at most 0.996 ns ss, 0.313 ns ff | r13 (`runs/gray_bus_report.txt`) |
+| Gray pointer bit-to-bit spread | 2.0 ns | at most 0.236 ns ss, 0.081 ns ff | r13 |
+| elastic storage to core read register | 10 ns | at most 3.873 ns ss | r13 |
 | scan chains, 0011 flush | 8 chains | 8 chains, 7,853 flops, pass on the final netlist | r13 |
-| control outputs known after reset | no X | pass on the final netlist | r13 |
-| static IR drop per rail | 3% | passed in `signoff` | r13 |
-| utilization, outline | 46%, 4:1 | 42.9%, 4,706 x 1,175 um core (4.0:1); the macro row sets the width | r13 |
-| standard cells (estimate) | about 38,000 | 41,509 after synthesis at 3 taps per branch | r13 sign-off run |
+| static IR drop per rail | 3% | 0.79% (VPWR) | r13 sign-off run |
+| die, outline goal | 5.08 mm2, 4:1 | 5.305 mm2, 4,575 x 1,160 um, core 4.0:1 | r17 floorplan |
+| standard cells (estimate) | about 38,000 | 41,508 after synthesis at 3 taps per branch | r17 |
 
 Timing figures that include an SRAM arc rest on the typical-only SRAM model and
 are estimates. Runs and their records are in `runs/runs.rst`.
+
+## RTL freeze
+
+The RTL has been frozen since commit b9e5af6. After the freeze declared at
+commit 555ac40, two changes were made, each with r13's timing report as its
+reason: register reads start the read multiplexer from a core register, one
+cycle later than before, and the memory read multiplexer is selected by a core
+register that holds the accepted request's region. The bench passes on it;
+coverage and mutants run again in r17's sign-off run.
+
+| figure | value | source |
+|---|---|---|
+| standard cells after synthesis | 41,508 cells | synthesis report, r17 |
+| standard cells as placed (scan flops and taps in, before repair) | 427,954 um2 | floorplan report, r17 |
+| macros | 1,804,117 um2 | seven SRAMs |
+| core at 46% utilization and 4:1, from the placed cells | 4,457 x 1,114 um (4.97 mm2); die 4,477 x 1,134 um (5.08 mm2) | floorplan report |
+| core and die as built | core 4,555 x 1,140 um, die 4,575 x 1,160 um (5.305 mm2) | the macro row with its channels sets the width (r15) |
 
 ## Layout of the repository
 
