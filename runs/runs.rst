@@ -28,10 +28,14 @@ r12   821b1f4     GDS, sign-off    -1.892    -15.14     -0.075    13        15  
 r13   f6f0cab     GDS, sign-off    -0.879    -3.168     +0.043    13        15    see record     ``r11_r13_full_pass.rst``
 r14   0fc026a     global route     -0.438    -1.580     +0.053    17        n/a   see record     ``r14_wire_model.rst``
 r15   see record  global route     -0.008    see record +0.054    10        n/a   see record     ``r15_outline_channels.rst``
+r16   640c840*    clock tree       -0.170    -0.213     +0.060    n/a       n/a   see record     ``r16_core_trunk.rst``
+r17   640c840     ECO, stopped     -0.232    -4.375     +0.034    8         0     see record     ``r17_clean_signoff.rst``
 ===== =========== ================ ========= ========== ========= ========= ===== ============== ===========================
 
 r01, r02 and r05 were built with ``TAPS_PER_BRANCH`` = 4, the others with 3.
-r07 is r06 with the narrowest macro channel set to 15 um. r08, r09 and r10 have
+r07 is r06 with the narrowest macro channel set to 15 um. r16 (marked ``*``) is
+640c840 with repeaters on the outer half of each spine. r17's figures are its
+extracted route before the ECO. r08, r09 and r10 have
 20, 30 and 40 um channels; they ran the flow of 718bb24 (marked ``*``) before
 it added the repair margins and the antenna step at global route.
 The area is the design area that OpenROAD reports after repair (standard

@@ -69,8 +69,8 @@ reason = "Gray-coded elastic buffer pointers, lane to core and core to lane, eac
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_lane_rx*.aligner.word_lock", "u_lane_rx*.buffer_high_sync.data_in", "u_lane_rx*.lane_reset_sync.synchronizer_second"]
-reason = "Word lock, buffer high and lane-in-reset, levels from the lane domain into two-flop synchronizers in core_clk"
+from = ["u_lane_rx*.aligner.state", "u_lane_rx*.buffer_high_sync.data_in", "u_lane_rx*.lane_reset_sync.synchronizer_second"]
+reason = "Word lock (the aligner's state bit that marks lock), buffer high and lane-in-reset, levels from the lane domain into two-flop synchronizers in core_clk"
 
 [[crossing]]
 scheme = "qualified"

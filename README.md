@@ -9,66 +9,81 @@ and fits eight complex tap weights that it loads into the canceller's DAC bank.
 It is one flat block in sky130hd at 82 MHz, with about 41,500 standard cells and
 seven SRAM macros in a 4:1 strip.
 
-![units of the r13 layout](runs/r13_units.png)
+![units of the r17 layout](runs/r17_units.png)
 
-*Run r13's layout (4,726 x 1,198 um): standard cells coloured by unit, the seven SRAMs named, the core clock trunks in black. r17's outline is 4,575 x 1,160 um.*
+*Run r17's routed layout (4,575 x 1,160 um): standard cells coloured by unit, the seven SRAMs named, the core clock trunks in black.*
 
 ## Status
 
-**Not signed off.** r13 (commit f6f0cab) was the last layout through a whole
-`signoff run`: 22 checks passed and setup, shift-mode hold, slew and
-capacitance, the shift-mode port skew, the RTL comparison and 15 npc.2
-spacings were open. Each of those was then fixed at its cause, and r17 takes
-the fixed flow of commit 640c840 through `make` in a fresh clone. At this
-commit r17 has passed synthesis to detailed routing (0 violations) and is in
-its ECO stage; its sign-off run has not been made yet, so no figure of r17
-below is a sign-off figure. `runs/r17_clean_signoff.rst` records it.
+**Not signed off, and not released.** No `make signoff` has completed on the
+current flow. r17 ran the flow of commit 640c840 with `make` in a fresh clone
+(synthesis to detailed routing with 0 violations), but its first ECO round
+held at 3 routing violations and did not finish. r17's routed database before
+the ECO was then finished by hand and taken through a whole `signoff run`
+(`runs/r17_clean_signoff.rst`); that run judges a layout without antenna
+diodes or ECO repairs, so it signs nothing off. Its figures are below.
 
-What changed after r13, each judged at placement or global route:
+Closed since r13 (r13 is the last layout through its ECO, `runs/r11_r13_full_pass.rst`):
 
-- a wire model fitted to the flow's own extraction, which brings the
-  global-route estimate within about 0.1 ns of the extracted route (it was
-  1.4 ns optimistic), `runs/r14_wire_model.rst`;
-- register and memory reads start their multiplexers from core registers
-  (r13's setup miss), one core cycle more on a register read;
-- delay cells on the lane muxes' `scan_clk` inputs, which balance the lane
-  trees to the core trunk in `shift`;
-- `axi_clk` balanced again on the extraction in the ECO;
-- registers keep the RTL's names through synthesis, `and2_0` (all 15 npc.2
-  spacings), `clkbuf_1`, `clkbuf_2`, `buf_1` and `buf_2` are not used, and
-  repair takes a 600 um maximum wire length;
-- the ECO legalizes around locked cells with tie cells free, and no longer
-  falls back to legalizing every cell;
-- each macro channel sized to the nets that cross it: die 5.31 mm2 from
-  5.66 mm2 (`runs/r15_outline_channels.rst`).
+- npc.2: `and2_0`, which sat at all 15 of r13's spacings, is never used (the
+  DRC result of r17 is in its record);
+- the setup miss on the memory read multiplexer (-0.879 ns): register and
+  memory reads start their multiplexers from core registers;
+- `axi_clk` balance: 0.202 ns behind `core_clk` routed (limit 0.3; r13 0.765 ns early);
+- wire model: the global-route estimate is within about 0.1 ns of the
+  extracted route (r13: 1.4 ns optimistic), `runs/r14_wire_model.rst`;
+- utilization 46.4% on the finished layout, from channels sized to the nets
+  that cross them (die 5.31 mm2, from 5.66), `runs/r15_outline_channels.rst`;
+- the ECO legalizes around locked cells without falling back to a full legalization.
 
-Known misses: the die (5.31 mm2 against the 5.08 mm2 goal; one row of SRAMs
-with the bin update's crossings cannot reach it) and the core clock's
-insertion (about 4.0 ns against 3.5 ns on three trunks,
-`runs/r16_core_trunk.rst`).
+Open, each in `signoff/pending` with its figure and cause:
+
+- `shift` hold (-2.604 ns) and `scan_clk` port skew (2.317 ns): the lane
+  muxes' scan_clk delay cells were sized without the scan_clk wire to the
+  lane muxes, and overshoot;
+- the RTL comparison: 5 registers differ and 10 have no partner (booth
+  multiplier rows), down from 262 without partner;
+- the ECO's detailed routing, which held at 3 violations;
+- the core clock's insertion, 4.030 ns against 3.5 ns after three trunks
+  (`runs/r16_core_trunk.rst`);
+- the die, 5.31 mm2 against the 5.08 mm2 goal: one row of SRAMs with the bin
+  update's crossings cannot reach it;
+- clock slew at tt (170.9 ps against 150 ps on 83 pins).
 
 ## Targets
 
+Figures are from r17 (commit 640c840), measured on its routed layout before the
+ECO, unless the row says otherwise.
+
 | target | limit | measured | run |
 |---|---|---|---|
-| iteration, last captured sample to `tap_load` | 5,400 cycles | 4,295 cycles at 3 taps per branch | bench `workload`, RTL of b9e5af6 |
-| latency spread over 20 resets | 12.195 ns | 10.79 ns | bench `latency`, RTL of b9e5af6 |
-| setup, ss, `func` | 0 ns | -0.232 ns on the extracted route before the ECO (r13: -0.879 ns signed off) | r17 |
-| hold, `func` | 0 ns | +0.280 ns ss, +0.034 ns ff on the extracted route before the ECO | r17 |
-| hold, `shift` | 0 ns | -1.205 ns at ss in r13; lane trees balanced on `scan_clk` since, not yet measured routed | r13 |
-| `core_clk` insertion / skew | 3.5 / 0.7 ns | 4.030 / 0.573 ns on the extracted route | r17 |
-| lane trees insertion / skew | 3.0 / 0.5 ns | at most 2.036 / 0.437 ns on the extracted route | r17 |
-| `axi_clk` balance to `core_clk` | 0.3 ns | 0.202 ns behind, extracted route | r17 |
-| Gray pointers, launch to first synchronizer flop | 6.0 ns | at most 0.996 ns ss, 0.313 ns ff | r13 (`runs/gray_bus_report.txt`) |
-| Gray pointer bit-to-bit spread | 2.0 ns | at most 0.236 ns ss, 0.081 ns ff | r13 |
-| elastic storage to core read register | 10 ns | at most 3.873 ns ss | r13 |
-| scan chains, 0011 flush | 8 chains | 8 chains, 7,853 flops, pass on the final netlist | r13 |
-| static IR drop per rail | 3% | 0.79% (VPWR) | r13 sign-off run |
-| die, outline goal | 5.08 mm2, 4:1 | 5.305 mm2, 4,575 x 1,160 um, core 4.0:1 | r17 floorplan |
+| iteration, last captured sample to `tap_load` | 5,400 cycles | 4,295 cycles at 3 taps per branch | bench `workload`, r17 sign-off run |
+| latency spread over 20 resets | 12.195 ns | 10.79 ns, RTL and final netlist (`runs/latency_results.rst`) | r17 |
+| setup, ss, `func` | 0 ns | -0.232 ns before the ECO (r13 after its ECO: -0.879 ns) | r17 |
+| hold, `func` | 0 ns | met at every corner | r17 sign-off run |
+| hold, `shift` | 0 ns | -2.604 ns at ss, core-to-lane read pointers | r17 sign-off run |
+| `core_clk` insertion / skew | 3.5 / 0.7 ns | 4.030 / 0.573 ns | r17 |
+| lane trees insertion / skew | 3.0 / 0.5 ns | at most 2.036 / 0.437 ns | r17 |
+| `axi_clk` balance to `core_clk` | 0.3 ns | 0.202 ns behind | r17 |
+| Gray pointers, launch to first synchronizer flop | 6.0 ns | at most 0.987 ns ss (`runs/gray_bus_report.txt`) | r17 |
+| Gray pointer bit-to-bit spread | 2.0 ns | at most 0.233 ns ss | r17 |
+| elastic storage to core read register | 10 ns | at most 4.330 ns ss | r17 |
+| scan chains, 0011 flush | 8 chains | 8 chains, 7,846 flops, pass on the final netlist | r17 |
+| control outputs known after reset | no X | pass on the final netlist | r17 |
+| static IR drop per rail | 3% | passed in `signoff` | r17 sign-off run |
+| utilization, outline | 46%, 4:1 | 46.4%, core 4,555 x 1,137 um (4.0:1) | r17 |
+| die, outline goal | 5.08 mm2 | 5.305 mm2 (4,575 x 1,160 um) | r17 |
 | standard cells (estimate) | about 38,000 | 41,508 after synthesis at 3 taps per branch | r17 |
 
 Timing figures that include an SRAM arc rest on the typical-only SRAM model and
 are estimates. Runs and their records are in `runs/runs.rst`.
+
+## Release 1.0
+
+Release 1.0 has not been made. It is to be the commit whose clean `make
+signoff` gives this README's figures, and no such run has completed. `signoff
+run signoff/hebe.toml --release` was run on r17's layout before the ECO, and
+its verdict is recorded in `runs/r17_clean_signoff.rst`. No tag is set.
 
 ## RTL freeze
 
