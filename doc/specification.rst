@@ -497,12 +497,15 @@ is about 4.0 ns, a listed miss (``runs/r16_core_trunk.rst``).
 
 In ``shift`` mode ``scan_clk`` reaches every domain through its root
 multiplexer, and the lane trees are about 2 ns shallower than the core trunk.
-Delay cells on each lane multiplexer's ``scan_clk`` input make up that
-difference at the clock tree stage (three cells per lane: two
-``clkdlybuf4s50_2`` of about 0.92 ns and one ``clkbuf_8`` of about 0.25 ns at
-ss), so the lane-to-core paths meet hold in ``shift`` and the lane port
-registers stay within the port skew limit. The functional lane clocks do not
-pass through these cells.
+Delay cells on each lane multiplexer's ``scan_clk`` input are meant to make up
+that difference, so that the lane crossings meet hold in ``shift`` and the lane
+port registers stay within the port skew limit. The functional lane clocks do
+not pass through these cells. The clock tree stage sizes them from the depth
+below each multiplexer alone, and in r17 three ``clkdlybuf4s50_2`` cells
+(2.8 ns) on top of a ``scan_clk`` wire that reaches the lane multiplexers
+1.3 ns after the core multiplexer made the lanes about 2.3 ns late, a listed
+miss. They must be sized on the ``scan_clk`` arrival at each multiplexer's
+input.
 
 ``axi_clk`` is balanced to within 0.3 ns of the core tree's mean arrival, so
 the timed 2:1 paths need no hold buffers on every bit. Delay cells at its root
