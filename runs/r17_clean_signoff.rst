@@ -112,3 +112,12 @@ fails on the core clock's insertion (4.030 ns).
 The layout is ``r17_units.png`` and the congestion picture of its global
 route ``r17_congestion.png`` (5 overflowed GCells in the picture, 8 edges in
 the router's report).
+
+Release bars
+------------
+
+``signoff run signoff/hebe.toml --release -j 6`` on the same layout, with the
+crossing entry renamed: ``SIGNOFF FAIL hebe (not signed off): 23 passed;
+failed: rtl, antenna, slack, clocks, electrical, goals, record``. Under the
+release bars an open item fails, so every pending row shows as a failure.
+``crossings`` passes there.

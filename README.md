@@ -83,7 +83,9 @@ are estimates. Runs and their records are in `runs/runs.rst`.
 Release 1.0 has not been made. It is to be the commit whose clean `make
 signoff` gives this README's figures, and no such run has completed. `signoff
 run signoff/hebe.toml --release` was run on r17's layout before the ECO, and
-its verdict is recorded in `runs/r17_clean_signoff.rst`. No tag is set.
+its verdict, `SIGNOFF FAIL` (23 passed; rtl, antenna, slack, clocks,
+electrical, goals and record failed), is recorded in
+`runs/r17_clean_signoff.rst`. No tag is set.
 
 ## RTL freeze
 
