@@ -66,7 +66,7 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
         break
     }
     foreach pins $early {
-        buffer_loads [lmap pin $pins {sta::sta_to_db_pin $pin}] $clock_delay_cell clock_balance_$balance_buffers
+        buffer_loads [lmap pin $pins {sta::sta_to_db_pin $pin}] $clock_balance_cell clock_balance_$balance_buffers
         incr balance_buffers
     }
     estimate_parasitics -placement
@@ -93,26 +93,44 @@ puts [format "balance: axi_clk %d delay cells, mean %.3f ns behind core_clk" $ro
 # In shift mode scan_clk reaches every domain through its root mux, and the lane trees are shorter than
 # the core trunk, so lane-to-core paths would miss hold and the lane port registers would sit far from
 # the mean scan_clk arrival. Each lane mux takes delay cells on its scan_clk input, which only shift
-# mode uses, up to the difference between the core and lane depths below their muxes.
+# mode uses. They are sized on the measured arrival, with a probe clock on the scan_clk port: the
+# scan_clk wire to the lane muxes is up to 1.3 ns longer than to the core mux, which sizing from the
+# depth below the muxes alone missed in r17.
 proc depth {clock mux} {
     expr {[mean_arrival $clock] - [get_property [get_pins $mux/X] arrival_max_rise]}
 }
-set core_depth [depth core_clk u_core_clock_mux.multiplexer]
+proc scan_arrival {mux} {
+    get_property [get_pins $mux/A1] arrival_max_rise
+}
+create_clock -name scan_probe -period 50.0 [get_ports scan_clk]
+set_propagated_clock [get_clocks scan_probe]
+set core_shift [expr {[scan_arrival u_core_clock_mux.multiplexer] + [depth core_clk u_core_clock_mux.multiplexer]}]
+set shortest [lindex $scan_delay_cells end]
 foreach lane {0 1 2 3} {
     set mux u_lane${lane}_clock_mux.multiplexer
-    set missing [expr {$core_depth - [depth lane_clk$lane $mux]}]
+    set lane_depth [depth lane_clk$lane $mux]
     set cells {}
-    foreach {cell delay} $scan_delay_cells {
-        while {$missing > $delay / 2} {
-            set scan_input [[[ord::get_db_block] findInst $mux] findITerm A1]
-            set box [[[ord::get_db_block] findInst $mux] getBBox]
-            buffer_loads [list $scan_input] $cell scan_clock_delay_${lane}_[llength $cells] [list [$box xMin] [$box yMin]]
-            lappend cells $cell
-            set missing [expr {$missing - $delay}]
+    while {1} {
+        set missing [expr {$core_shift - [scan_arrival $mux] - $lane_depth}]
+        set chosen ""
+        foreach {cell delay} $scan_delay_cells {
+            if {$missing > $delay / 2} {
+                set chosen $cell
+                break
+            }
         }
+        if {$chosen eq "" || [llength $cells] >= 8} {
+            break
+        }
+        set scan_input [[[ord::get_db_block] findInst $mux] findITerm A1]
+        set box [[[ord::get_db_block] findInst $mux] getBBox]
+        buffer_loads [list $scan_input] $chosen scan_clock_delay_${lane}_[llength $cells] [list [$box xMin] [$box yMin]]
+        lappend cells $chosen
+        estimate_parasitics -placement
     }
     puts [format "balance: lane %d scan_clk input %d delay cells, %.3f ns left" $lane [llength $cells] $missing]
 }
+delete_clock [get_clocks scan_probe]
 
 # Port budgets count from the mean arrival at the registers, so the SDC is read again once the tree
 # is there and at_mean_arrival can give its reference pins.
@@ -185,6 +203,17 @@ report_design_area > $reports/cts_area.txt
 report_checks -path_delay max -scenes ss -group_path_count 20 -fields {slew capacitance fanout} > $reports/cts_setup_ss.txt
 report_checks -path_delay min -scenes ff -group_path_count 20 > $reports/cts_hold_ff.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.txt
+set worst 0
+foreach pin [get_pins [all_registers -clock_pins]] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} {
+        set worst $slew
+        set worst_pin [get_full_name $pin]
+    }
+}
+set listing [open $reports/cts_clock_slew.txt w]
+puts $listing [format "worst clock pin slew at ss %.3f ns at %s" $worst $worst_pin]
+close $listing
 set summary [open $reports/cts_timing.txt w]
 foreach scene {ss ff} {
     foreach side {max min} {

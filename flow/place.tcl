@@ -29,6 +29,61 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # conb_1 next to some cells breaks npc.2, so it keeps one site free on each side.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $conb_padding -right $conb_padding
 if {$step ne "detail"} {
+    # READ DATA BESIDE THE MACROS
+    # A macro's read data reaches its wrapper register within half a cycle, from the falling clock edge.
+    # Placed freely, the registers follow their readers up to 2 mm away, and that path missed by
+    # 0.23 ns at ss in r17. Each port's registers are held in a band along its macro's dout pins.
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set grouped 0
+    foreach macro [$block getInsts] {
+        if {![[$macro getMaster] isBlock]} {
+            continue
+        }
+        set wrapper [string range [$macro getName] 0 [expr {[string last . [$macro getName]] - 1}]]
+        set box [$macro getBBox]
+        foreach port {0 1} {
+            set xs {}
+            set ys {}
+            foreach iterm [$macro getITerms] {
+                if {[string match "dout${port}*" [[$iterm getMTerm] getName]]} {
+                    lappend xs [[$iterm getBBox] xMin] [[$iterm getBBox] xMax]
+                    lappend ys [[$iterm getBBox] yMin]
+                }
+            }
+            set members {}
+            foreach inst [$block getInsts] {
+                set name [string map {\\ ""} [$inst getName]]
+                if {[string match "$wrapper.port${port}_read_data*" $name] || $name eq "$wrapper.port${port}_read_pending"} {
+                    lappend members $inst
+                }
+            }
+            if {$xs eq "" || $members eq ""} {
+                continue
+            }
+            set x1 [expr {[tcl::mathfunc::min {*}$xs] - round($read_band_margin * $dbu)}]
+            set x2 [expr {[tcl::mathfunc::max {*}$xs] + round($read_band_margin * $dbu)}]
+            set halo [expr {round($macro_halo * $dbu)}]
+            set height [expr {round($read_band_height * $dbu)}]
+            if {[lindex $ys 0] < ([$box yMin] + [$box yMax]) / 2} {
+                set y2 [expr {[$box yMin] - $halo}]
+                set y1 [expr {$y2 - $height}]
+            } else {
+                set y1 [expr {[$box yMax] + $halo}]
+                set y2 [expr {$y1 + $height}]
+            }
+            set region [odb::dbRegion_create $block ${wrapper}_read_data${port}]
+            $region setRegionType INCLUSIVE
+            odb::dbBox_create $region $x1 $y1 $x2 $y2
+            set group [odb::dbGroup_create $region ${wrapper}_read_data${port}]
+            foreach inst $members {
+                $group addInst $inst
+            }
+            incr grouped [llength $members]
+        }
+    }
+    puts "place: $grouped read data registers held beside their macros"
+
     global_placement -density $place_density
     write_db $build/4_1_global_place.odb
 }

@@ -73,6 +73,11 @@ if {$step ne "detail"} {
     estimate_parasitics -global_routing
     report_slack $reports/global_route_timing_repaired.txt
 
+    # ANTENNAS
+    # Diodes go in on the global routes, so that detailed routing meets them once. Put in after detailed
+    # routing, r17's 1,292 diodes left 1,366 violations that the router did not clear in 15 iterations.
+    repair_antennas $diode_cell -iterations $route_antenna_iterations -ratio_margin 30
+    check_placement -verbose
     global_connect
 
     estimate_parasitics -global_routing

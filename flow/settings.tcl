@@ -80,6 +80,8 @@ set max_wire_length 600
 # Repair picks its smallest buffer for long wires and spaces it by that buffer's slew reach: with
 # buf_1, 50 repeaters every 53 um on one read-data net at placement (r14 first try).
 set repair_dont_use {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2}
+set read_band_height 20.0            ;# um, band for a macro port's read data registers along its dout pins
+set read_band_margin 10.0            ;# um, beyond the outer dout pins
 
 
 # CLOCK TREE
@@ -91,6 +93,9 @@ set clock_trunk 1                    ;# 1 builds the core_clk trunks of flow/clo
 set clock_taps 8                     ;# tap points along each band
 set clock_skew_window 0.45           ;# ns, leaf nets earlier than this behind the latest sink are delayed
 set clock_delay_cell sky130_fd_sc_hd__clkbuf_8
+# A leaf net's sinks can spread over 400 um, and a clkbuf_8 in front of them passed 171 ps at tt (r17,
+# limit 150 ps), so a balance buffer is a clkbuf_16.
+set clock_balance_cell sky130_fd_sc_hd__clkbuf_16
 set axi_delay_cell sky130_fd_sc_hd__clkdlybuf4s50_2
 set axi_offset_target 0.15           ;# ns, axi_clk mean arrival behind core_clk's
 set axi_eco_step 0.25                ;# ns, ss delay of one clock_delay_cell added in the ECO
@@ -106,7 +111,8 @@ set scan_delay_cells {sky130_fd_sc_hd__clkdlybuf4s50_2 0.92 sky130_fd_sc_hd__clk
 set route_adjustments {met1 0.45 met2 0.1 met3 0.1 met4 0.0}
 set route_congestion_iterations 10   ;# more rounds only detour the critical nets around the channels
 set diode_cell sky130_fd_sc_hd__diode_2
-set route_antenna_rounds 3            ;# rounds of diode insertion in the ECO stage, after the repair
+set route_antenna_iterations 5       ;# diode insertion on the global routes
+set route_antenna_rounds 3            ;# rounds of diode insertion in the ECO stage, for what is left
 set sram_antenna_gate_area 0.06      ;# um2 on every SRAM input, which its LEF leaves out
 set route_end_iteration 64
 set rc_rules_ss $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
