@@ -32,59 +32,47 @@ if {$step ne "detail"} {
     # READ DATA BESIDE THE MACROS
     # A macro's read data reaches its wrapper register within half a cycle, from the falling clock edge.
     # Placed freely, the registers follow their readers up to 2 mm away, and that path missed by
-    # 0.23 ns at ss in r17. Each port's registers are held in a band along its macro's dout pins.
+    # 0.23 ns at ss in r17. Each register is held in front of its dout pin, a few rows off the macro,
+    # while the rest is placed, and legalized afterwards. The placer's regions diverged here (GPL-0304).
     set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set grouped 0
+    set registers {}
+    foreach inst [$block getInsts] {
+        dict set registers [string map {\\ ""} [$inst getName]] $inst
+    }
+    set halo [expr {round($macro_halo * [$block getDbUnitsPerMicron])}]
+    set row [expr {round($row_height * [$block getDbUnitsPerMicron])}]
+    set held {}
     foreach macro [$block getInsts] {
         if {![[$macro getMaster] isBlock]} {
             continue
         }
         set wrapper [string range [$macro getName] 0 [expr {[string last . [$macro getName]] - 1}]]
         set box [$macro getBBox]
-        foreach port {0 1} {
-            set xs {}
-            set ys {}
-            foreach iterm [$macro getITerms] {
-                if {[string match "dout${port}*" [[$iterm getMTerm] getName]]} {
-                    lappend xs [[$iterm getBBox] xMin] [[$iterm getBBox] xMax]
-                    lappend ys [[$iterm getBBox] yMin]
-                }
-            }
-            set members {}
-            foreach inst [$block getInsts] {
-                set name [string map {\\ ""} [$inst getName]]
-                if {[string match "$wrapper.port${port}_read_data*" $name] || $name eq "$wrapper.port${port}_read_pending"} {
-                    lappend members $inst
-                }
-            }
-            if {$xs eq "" || $members eq ""} {
+        foreach iterm [$macro getITerms] {
+            if {![regexp {^dout([01])\[([0-9]+)\]$} [[$iterm getMTerm] getName] -> port bit]
+                || ![dict exists $registers "$wrapper.port${port}_read_data\[$bit\]"]} {
                 continue
             }
-            set x1 [expr {[tcl::mathfunc::min {*}$xs] - round($read_band_margin * $dbu)}]
-            set x2 [expr {[tcl::mathfunc::max {*}$xs] + round($read_band_margin * $dbu)}]
-            set halo [expr {round($macro_halo * $dbu)}]
-            set height [expr {round($read_band_height * $dbu)}]
-            if {[lindex $ys 0] < ([$box yMin] + [$box yMax]) / 2} {
-                set y2 [expr {[$box yMin] - $halo}]
-                set y1 [expr {$y2 - $height}]
+            set register [dict get $registers "$wrapper.port${port}_read_data\[$bit\]"]
+            set pin [$iterm getBBox]
+            set x [expr {([$pin xMin] + [$pin xMax] - [[$register getMaster] getWidth]) / 2}]
+            set offset [expr {$halo + $row * ($bit % $read_band_rows)}]
+            if {[$pin yMin] < ([$box yMin] + [$box yMax]) / 2} {
+                set y [expr {[$box yMin] - $offset - $row}]
             } else {
-                set y1 [expr {[$box yMax] + $halo}]
-                set y2 [expr {$y1 + $height}]
+                set y [expr {[$box yMax] + $offset}]
             }
-            set region [odb::dbRegion_create $block ${wrapper}_read_data${port}]
-            $region setRegionType INCLUSIVE
-            odb::dbBox_create $region $x1 $y1 $x2 $y2
-            set group [odb::dbGroup_create $region ${wrapper}_read_data${port}]
-            foreach inst $members {
-                $group addInst $inst
-            }
-            incr grouped [llength $members]
+            $register setLocation $x $y
+            $register setPlacementStatus FIRM
+            lappend held $register
         }
     }
-    puts "place: $grouped read data registers held beside their macros"
+    puts "place: [llength $held] read data registers held beside their macros"
 
     global_placement -density $place_density
+    foreach register $held {
+        $register setPlacementStatus PLACED
+    }
     write_db $build/4_1_global_place.odb
 }
 if {$step eq "global"} {

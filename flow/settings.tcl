@@ -80,8 +80,7 @@ set max_wire_length 600
 # Repair picks its smallest buffer for long wires and spaces it by that buffer's slew reach: with
 # buf_1, 50 repeaters every 53 um on one read-data net at placement (r14 first try).
 set repair_dont_use {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2}
-set read_band_height 20.0            ;# um, band for a macro port's read data registers along its dout pins
-set read_band_margin 10.0            ;# um, beyond the outer dout pins
+set read_band_rows 4                 ;# rows beside a macro that take its read data registers
 
 
 # CLOCK TREE
