@@ -105,7 +105,6 @@ proc scan_arrival {mux} {
 create_clock -name scan_probe -period 50.0 [get_ports scan_clk]
 set_propagated_clock [get_clocks scan_probe]
 set core_shift [expr {[scan_arrival u_core_clock_mux.multiplexer] + [depth core_clk u_core_clock_mux.multiplexer]}]
-set shortest [lindex $scan_delay_cells end]
 foreach lane {0 1 2 3} {
     set mux u_lane${lane}_clock_mux.multiplexer
     set lane_depth [depth lane_clk$lane $mux]
@@ -114,7 +113,7 @@ foreach lane {0 1 2 3} {
         set missing [expr {$core_shift - [scan_arrival $mux] - $lane_depth}]
         set chosen ""
         foreach {cell delay} $scan_delay_cells {
-            if {$missing > $delay / 2} {
+            if {$delay - $missing < $scan_delay_tolerance} {
                 set chosen $cell
                 break
             }

@@ -76,7 +76,7 @@ if {$step ne "detail"} {
     # ANTENNAS
     # Diodes go in on the global routes, so that detailed routing meets them once. Put in after detailed
     # routing, r17's 1,292 diodes left 1,366 violations that the router did not clear in 15 iterations.
-    repair_antennas $diode_cell -iterations $route_antenna_iterations -ratio_margin 30
+    repair_antennas $diode_cell -iterations $route_antenna_iterations -ratio_margin 30 -allow_congestion
     check_placement -verbose
     global_connect
 

@@ -86,7 +86,7 @@ set read_band_rows 4                 ;# rows beside a macro that take its read d
 # CLOCK TREE
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set clock_cluster_size 24
+set clock_cluster_size 18             ;# 24 left the leaf nets at 0.15 ns of slew at tt before routing (limit 0.15)
 set clock_cluster_diameter 80
 set clock_trunk 1                    ;# 1 builds the core_clk trunks of flow/clock_trunk.py first
 set clock_taps 8                     ;# tap points along each band
@@ -105,6 +105,9 @@ set trunk_spacing {met3 0.9 met4 0.9}   ;# um, three times the minimum, on trunk
 set trunk_width {met3 0.3 met4 0.3}
 # Delay cells on the lane muxes' scan_clk inputs, each with its ss delay in ns at a light load
 set scan_delay_cells {sky130_fd_sc_hd__clkdlybuf4s50_2 0.92 sky130_fd_sc_hd__clkbuf_8 0.25}
+# A cell goes in while it overshoots the core arrival by less than this. r18 went 0.41 ns over with half
+# the large cell's delay allowed, and its shift hold missed by 0.20 ns at the clock tree stage.
+set scan_delay_tolerance 0.125
 
 # ROUTING
 set route_adjustments {met1 0.45 met2 0.1 met3 0.1 met4 0.0}

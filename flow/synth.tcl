@@ -36,6 +36,13 @@ opt_clean
 memory_collect
 memory_map
 
+# CONSTANT REGISTERS
+# Flops carry an init value of 0 through the generic stage, so opt_dff still folds a register
+# whose input is constant 0 but keeps one whose input is constant 1 (the top bits of the Booth
+# rows). A folded 1 makes the registers it feeds differ from the RTL in the sign-off comparison,
+# and a folded 0 does not.
+setundef -zero -init {t:$*dff*}
+
 # GENERIC SYNTHESIS
 # The generic stage stops before its own technology-free ABC pass, which flattens the adders'
 # lookahead into long chains. The adders are mapped as Kogge-Stone trees instead, and the
@@ -44,6 +51,10 @@ synth -top $top -flatten -run coarse:fine
 opt -fast -full
 memory_map
 opt -full
+# Flop outputs are kept from the gate-level passes on, because these find loads that never reach
+# a result (the low bits of a Booth row, bit 0 of the aligner window) and would drop registers
+# that the RTL has.
+setattr -set keep 1 {t:$*dff*} {%x:+[Q]} {t:$*dff*} %d
 techmap -map +/techmap.v -map +/choices/kogge-stone.v
 opt -fast
 chformal -remove
@@ -54,6 +65,10 @@ chformal -remove
 opt_clean
 splitnets
 yosys rename -wire -move-to-cell t:*DFF*
+# The keep then moves from the wires to the flops, because a kept wire survives the purge as an
+# alias and costs a buffer.
+setattr -set keep 1 t:*DFF*
+setattr -unset keep -unset init w:*
 opt_clean -purge
 tee -q -o $build/synchronizers.txt select -list t:*DFF* a:src=*sync_2ff.sv* a:src=*reset_sync.sv* %u %i
 
