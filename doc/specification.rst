@@ -469,6 +469,14 @@ south       AXI slave and registers at the west end, the four lane receivers abo
             their PHYs, deskew in the middle, unpack and capture under the banks
 =========== =========================================================================
 
+Each macro's read data reaches its wrapper's read data register within half a
+core cycle, because the macro is clocked on the falling edge. Placed freely, the
+registers follow their readers, up to 2 mm from the macro in r17, where that
+path missed setup by 0.23 ns at ss. Global placement therefore holds each read
+data register in front of its ``dout`` pin, in the first four rows beyond the
+macro's keep-out, and the register is legalized with the rest. The long wire to
+the readers then starts at the register and has a whole cycle.
+
 Lane group ``k`` has its pins within 60 um centred at ``x = (2k + 1) W / 8``.
 Signals route on met1 to met4. The grid has met4 straps (1.6 um every 55.2 um)
 and met5 straps (3.2 um every 54.4 um, offset 49.0 um so that a VPWR strap
@@ -500,12 +508,18 @@ multiplexer, and the lane trees are about 2 ns shallower than the core trunk.
 Delay cells on each lane multiplexer's ``scan_clk`` input are meant to make up
 that difference, so that the lane crossings meet hold in ``shift`` and the lane
 port registers stay within the port skew limit. The functional lane clocks do
-not pass through these cells. The clock tree stage sizes them from the depth
-below each multiplexer alone, and in r17 three ``clkdlybuf4s50_2`` cells
-(2.8 ns) on top of a ``scan_clk`` wire that reaches the lane multiplexers
-1.3 ns after the core multiplexer made the lanes about 2.3 ns late, a listed
-miss. They must be sized on the ``scan_clk`` arrival at each multiplexer's
-input.
+not pass through these cells. The ``scan_clk`` wire reaches the lane
+multiplexers up to 1.3 ns after the core multiplexer, so the cells are sized on
+the measured arrival. The clock tree stage puts a probe clock on the
+``scan_clk`` port and adds ``clkdlybuf4s50_2`` (0.92 ns) or ``clkbuf_8``
+(0.25 ns) cells at each lane multiplexer until the lane's ``scan_clk`` arrival
+plus its tree depth is within 0.125 ns of the core's. In r17, sized from the
+tree depths alone, they made the lanes 2.3 ns late.
+
+The clock pins' slew limit is 0.15 ns at tt. Leaf clusters hold at most 18
+sinks within 80 um, and the buffers that delay early leaf nets are
+``clkbuf_16``, because a ``clkbuf_8`` in front of a leaf whose sinks spread over
+400 um passed 0.17 ns at tt in r17.
 
 ``axi_clk`` is balanced to within 0.3 ns of the core tree's mean arrival, so
 the timed 2:1 paths need no hold buffers on every bit. Delay cells at its root
@@ -527,6 +541,17 @@ put the core clock 0.8 ns early. With the fitted figures it is within 0.31 ns
 in setup and 0.14 ns in mean insertion of the extraction (``runs/r14_wire_model.rst``).
 The figures are fitted again when the routing rules change, for example the
 spacing of the clock trunks.
+
+Antennas
+--------
+
+Layer jumpers and antenna diodes go in on the global routes, after the timing
+repair there, so that detailed routing meets them once. The SRAM LEFs give
+their inputs no gate area, so the flow's run-time copies give each input
+0.06 um2. The ECO rounds repair what detailed routing leaves, with at most
+three rounds of diodes, each followed by an incremental detailed route. In r17
+every diode went in after detailed routing, and 1,292 diodes left 1,366 routing
+violations that the router did not clear.
 
 Power
 -----

@@ -4,9 +4,8 @@ set reports $build/reports
 
 # ECO ON THE ROUTED DATABASE
 # Timing and electrical misses that are left after detailed routing are repaired on the extracted
-# parasitics of the routed database. Only new and resized cells move, only the nets whose pins changed
-# are routed again. The antenna diodes go in here too, after the repair, so that each round of
-# incremental detailed routing serves both.
+# parasitics of the routed database. Only new and resized cells move and only the changed nets get new
+# guides. The antenna diodes that detailed routing still needs go in here too, after the repair.
 
 # DESIGN AND CORNERS
 define_corners ss ff
@@ -209,6 +208,19 @@ foreach pin $retry_pins {
     destroy_near $pin
 }
 global_route -end_incremental
+
+# DETAILED ROUTE
+# Routed incrementally, r17's 591 changed nets started from 9,391 violations among the old wires and
+# took 43 iterations (about an hour), where the route stage's full routing converged in 12 (20 min). Once
+# any net has changed, every wire is routed again on the updated guides.
+if {$rerouted > 0 || $retry_pins ne ""} {
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "eco: every wire routed again"
+}
 route_eco
 
 # ANTENNAS
