@@ -78,8 +78,13 @@ set conb_padding 1
 # 0.12 pF of wire once the pins are counted.
 set max_wire_length 600
 # Repair picks its smallest buffer for long wires and spaces it by that buffer's slew reach: with
-# buf_1, 50 repeaters every 53 um on one read-data net at placement (r14 first try).
-set repair_dont_use {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2}
+# buf_1, 50 repeaters every 53 um on one read-data net at placement (r14 first try). Without buf_1
+# and buf_2 it took delay cells, about 230 in each run, and a memory read path of r19 passed 65
+# repeaters 50 um apart (-5.6 ns at placement).
+set repair_dont_use {
+    sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2
+    sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dlymetal* sky130_fd_sc_hd__dlygate*
+}
 set read_band_rows 4                 ;# rows beside a macro that take its read data registers
 
 
