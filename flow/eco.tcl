@@ -211,9 +211,11 @@ global_route -end_incremental
 
 # DETAILED ROUTE
 # Routed incrementally, r17's 591 changed nets started from 9,391 violations among the old wires and
-# took 43 iterations (about an hour), where the route stage's full routing converged in 12 (20 min). Once
-# any net has changed, every wire is routed again on the updated guides.
-if {$rerouted > 0 || $retry_pins ne ""} {
+# took 43 iterations (about an hour), where the route stage's full routing converged in 12 (20 min). The
+# first round therefore routes every wire again on the updated guides. A full routing takes new detours,
+# though (r18: -0.088 ns before the first round, -0.999 ns after it), so the second round, which repairs
+# those, routes only its changed nets.
+if {$round_number == 1 && ($rerouted > 0 || $retry_pins ne "")} {
     foreach net [$block getNets] {
         if {![$net isSpecial] && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]

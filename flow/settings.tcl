@@ -25,7 +25,10 @@ set dont_use {
 
 # SYNTHESIS
 # Synthesis leaves out enable and set-reset flops, so every flop has a scan twin, and delay cells.
+# a222oi_1 is the only size of its cell, so repair cannot size it up: a memory read mux of r19 drove
+# 1.7 mm through 69 repeaters 24 um apart (-5.8 ns at ss).
 set synth_dont_use {
+    sky130_fd_sc_hd__a222oi_1
     sky130_fd_sc_hd__edfxtp_* sky130_fd_sc_hd__edfxbp_* sky130_fd_sc_hd__sedf*
     sky130_fd_sc_hd__dfbbn_* sky130_fd_sc_hd__dfbbp_*
     sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal* sky130_fd_sc_hd__clkdlybuf*
