@@ -110,7 +110,7 @@ foreach lane {0 1 2 3} {
     set lane_depth [depth lane_clk$lane $mux]
     set cells {}
     while {1} {
-        set missing [expr {$core_shift - [scan_arrival $mux] - $lane_depth}]
+        set missing [expr {$core_shift - $scan_lane_lead - [scan_arrival $mux] - $lane_depth}]
         set chosen ""
         foreach {cell delay} $scan_delay_cells {
             if {$delay - $missing < $scan_delay_tolerance} {

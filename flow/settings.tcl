@@ -116,6 +116,9 @@ set scan_delay_cells {sky130_fd_sc_hd__clkdlybuf4s50_2 0.92 sky130_fd_sc_hd__clk
 # A cell goes in while it overshoots the core arrival by less than this. r18 went 0.41 ns over with half
 # the large cell's delay allowed, and its shift hold missed by 0.20 ns at the clock tree stage.
 set scan_delay_tolerance 0.125
+# The lanes' scan_clk arrival aims this far ahead of the core's. In shift, core-to-lane read pointers
+# had about 0.14 ns of hold margin at equal arrival (r18 at ss) and lane-to-core write pointers about 0.8.
+set scan_lane_lead 0.3
 
 # ROUTING
 set route_adjustments {met1 0.45 met2 0.1 met3 0.1 met4 0.0}
