@@ -85,8 +85,10 @@ yet.
      - ``scripts/clock_report.tcl``: 4.100 ns and 0.555 ns routed and extracted
        (r13), 4.017 ns and 0.546 ns with the spacing rule (r14); spine
        repeaters made it worse (4.384 against 4.241 ns at the tree stage,
-       r16). Still missed by about 0.5 ns and listed as pending
-       (``runs/r16_core_trunk.rst``)
+       r16). 4.556 ns and 0.637 ns in r20, the run of record, with leaf
+       clusters of 18 and ``clkbuf_16`` balance buffers; the rise is not
+       traced. Still missed and listed as pending
+       (``runs/r16_core_trunk.rst``, ``runs/r20_clean_signoff.rst``)
    * - D8
      - ``set_max_delay -datapath_only`` is not an OpenSTA option.
      - minor
@@ -111,8 +113,8 @@ yet.
        fitted wire model at the clock tree stage and again on the extraction in
        the first ECO round.
      - ``scripts/clock_report.tcl``: 0.765 ns early routed in r13 (balanced on
-       LEF wire figures), 0.222 ns late routed in r14 with the fitted wire model
-       (limit 0.3)
+       LEF wire figures), 0.222 ns late routed in r14 with the fitted wire model,
+       0.247 ns early in r20 (limit 0.3)
    * - D11
      - The lane-to-snapshot latency had no stated reference, so the 20-reset
        test could not be judged.

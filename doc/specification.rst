@@ -513,8 +513,13 @@ multiplexers up to 1.3 ns after the core multiplexer, so the cells are sized on
 the measured arrival. The clock tree stage puts a probe clock on the
 ``scan_clk`` port and adds ``clkdlybuf4s50_2`` (0.92 ns) or ``clkbuf_8``
 (0.25 ns) cells at each lane multiplexer until the lane's ``scan_clk`` arrival
-plus its tree depth is within 0.125 ns of the core's. In r17, sized from the
-tree depths alone, they made the lanes 2.3 ns late.
+plus its tree depth is within 0.125 ns of 0.3 ns ahead of the core's. In r17,
+sized from the tree depths alone, they made the lanes 2.3 ns late. The lane
+crossings in ``shift`` have little hold margin in either direction: with a lane
+0.37 ns late the core-to-lane read pointers missed by 0.226 ns (r18), and with
+the lanes about 0.25 ns ahead the lane-to-core write pointers missed by
+0.286 ns (r20). No lane offset meets both, so those synchronizer inputs need
+hold repair in ``shift``, which the flow does not yet do (a listed miss).
 
 The clock pins' slew limit is 0.15 ns at tt. Leaf clusters hold at most 18
 sinks within 80 um, and the buffers that delay early leaf nets are
@@ -549,7 +554,11 @@ Layer jumpers and antenna diodes go in on the global routes, after the timing
 repair there, so that detailed routing meets them once. The SRAM LEFs give
 their inputs no gate area, so the flow's run-time copies give each input
 0.06 um2. The ECO rounds repair what detailed routing leaves, with at most
-three rounds of diodes, each followed by an incremental detailed route. In r17
+three rounds of diodes, each followed by an incremental detailed route. The
+first ECO round routes every wire again, because incremental routing of its
+changes took 43 iterations in r17; the second routes only its changed nets,
+because a full routing takes new detours (the bin update's setup went from
+-0.068 to -0.362 ns in r20's first round). In r17
 every diode went in after detailed routing, and 1,292 diodes left 1,366 routing
 violations that the router did not clear.
 

@@ -30,12 +30,18 @@ r14   0fc026a     global route     -0.438    -1.580     +0.053    17        n/a 
 r15   see record  global route     -0.008    see record +0.054    10        n/a   see record     ``r15_outline_channels.rst``
 r16   640c840*    clock tree       -0.170    -0.213     +0.060    n/a       n/a   see record     ``r16_core_trunk.rst``
 r17   640c840     ECO, stopped     -0.232    -4.375     +0.034    8         0     see record     ``r17_clean_signoff.rst``
+r18   0c7dd82*    GDS, sign-off    -0.560    -1.113     +0.059    2         0     see record     ``r18_r19_closure.rst``
+r19   05277b7     ECO, stopped     -5.788    -9.680     +0.031    2         0     see record     ``r18_r19_closure.rst``
+r20   0e27c2a     GDS, sign-off    -0.180    -2.245     +0.053    1         0     see record     ``r20_clean_signoff.rst``
 ===== =========== ================ ========= ========== ========= ========= ===== ============== ===========================
 
 r01, r02 and r05 were built with ``TAPS_PER_BRANCH`` = 4, the others with 3.
 r07 is r06 with the narrowest macro channel set to 15 um. r16 (marked ``*``) is
-640c840 with repeaters on the outer half of each spine. r17's figures are its
-extracted route before the ECO. r08, r09 and r10 have
+640c840 with repeaters on the outer half of each spine. r17's and r19's figures are their
+extracted routes before the ECO. r18 (marked ``*``) ran 0c7dd82 on r17's
+netlist, with two changes in its checkout (``r18_r19_closure.rst``). r20 is the
+clean ``make signoff`` of record; its figures and r18's are the sign-off
+run's. r08, r09 and r10 have
 20, 30 and 40 um channels; they ran the flow of 718bb24 (marked ``*``) before
 it added the repair margins and the antenna step at global route.
 The area is the design area that OpenROAD reports after repair (standard

@@ -9,71 +9,65 @@ and fits eight complex tap weights that it loads into the canceller's DAC bank.
 It is one flat block in sky130hd at 82 MHz, with about 41,500 standard cells and
 seven SRAM macros in a 4:1 strip.
 
-![units of the r17 layout](runs/r17_units.png)
+![units of the r20 layout](runs/r20_units.png)
 
-*Run r17's routed layout (4,575 x 1,160 um): standard cells coloured by unit, the seven SRAMs named, the core clock trunks in black.*
+*Run r20's finished layout (4,575 x 1,160 um): standard cells coloured by unit, the seven SRAMs named, the core clock trunks in black.*
 
 ## Status
 
-**Not signed off, and not released.** No `make signoff` has completed on the
-current flow. r17 ran the flow of commit 640c840 with `make` in a fresh clone
-(synthesis to detailed routing with 0 violations), but its first ECO round
-held at 3 routing violations and did not finish. r17's routed database before
-the ECO was then finished by hand and taken through a whole `signoff run`
-(`runs/r17_clean_signoff.rst`); that run judges a layout without antenna
-diodes or ECO repairs, so it signs nothing off. Its figures are below.
+**Not signed off, and not released.** r20 is the run of record: `make
+signoff` in a fresh clone of commit 0e27c2a, end to end without a stop
+(`runs/r20_clean_signoff.rst`). Its verdict is `SIGNOFF FAIL` with 26 checks
+passed, `slack` and `electrical` failed and `goals` open. `runs/signoff.csv`
+holds its figures.
 
-Closed since r13 (r13 is the last layout through its ECO, `runs/r11_r13_full_pass.rst`):
+Closed in r20 (each was open after r17):
 
-- npc.2: `and2_0`, which sat at all 15 of r13's spacings, is never used, and
-  r17's GDS has no DRC finding;
-- the setup miss on the memory read multiplexer (-0.879 ns): register and
-  memory reads start their multiplexers from core registers;
-- `axi_clk` balance: 0.202 ns behind `core_clk` routed (limit 0.3; r13 0.765 ns early);
-- wire model: the global-route estimate is within about 0.1 ns of the
-  extracted route (r13: 1.4 ns optimistic), `runs/r14_wire_model.rst`;
-- utilization 46.4% on the finished layout, from channels sized to the nets
-  that cross them (die 5.31 mm2, from 5.66), `runs/r15_outline_channels.rst`;
-- the ECO legalizes around locked cells without falling back to a full legalization.
+- the RTL comparison: synthesis keeps every RTL register, and `rtl` passes;
+- antennas: diodes and layer jumpers go in on the global routes, and no net
+  breaks the ratio;
+- the ECO's routing: both rounds finish (the first routes every wire again);
+- clock slew at tt and the `shift` port skew (`clocks` passes);
+- setup at the SRAM read data (r17 -0.232 ns): the read data registers are
+  placed in front of their macros' `dout` pins.
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- `shift` hold (-2.604 ns) and `scan_clk` port skew (2.317 ns): the lane
-  muxes' scan_clk delay cells were sized without the scan_clk wire to the
-  lane muxes, and overshoot;
-- the RTL comparison: 5 registers differ and 10 have no partner (booth
-  multiplier rows), down from 262 without partner;
-- the ECO's detailed routing, which held at 3 violations;
-- the core clock's insertion, 4.030 ns against 3.5 ns after three trunks
-  (`runs/r16_core_trunk.rst`);
+- setup -0.180 ns at ss on the bin update's `denominator` register, after the
+  first ECO round's full routing;
+- `shift` hold -0.286 ns at ss on lane-to-core synchronizer inputs: the lane
+  delay cells meet one direction or the other, and hold repair in `shift` is
+  not in the flow;
+- 36 slew misses at ss (0.844 ns against 0.75), the north clock spine among
+  them;
+- the core clock's insertion, 4.556 ns against 3.5 ns (`scripts/clock_report.tcl`);
 - the die, 5.31 mm2 against the 5.08 mm2 goal: one row of SRAMs with the bin
-  update's crossings cannot reach it;
-- clock slew at tt (170.9 ps against 150 ps on 83 pins).
+  update's crossings cannot reach it.
 
 ## Targets
 
-Figures are from r17 (commit 640c840), measured on its routed layout before the
-ECO, unless the row says otherwise.
+Figures are from r20 (commit 0e27c2a), its sign-off run and own checks on the
+final layout, unless the row says otherwise.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| iteration, last captured sample to `tap_load` | 5,400 cycles | 4,295 cycles at 3 taps per branch | bench `workload`, r17 sign-off run |
-| latency spread over 20 resets | 12.195 ns | 10.79 ns, RTL and final netlist (`runs/latency_results.rst`) | r17 |
-| setup, ss, `func` | 0 ns | -0.232 ns before the ECO (r13 after its ECO: -0.879 ns) | r17 |
-| hold, `func` | 0 ns | met at every corner | r17 sign-off run |
-| hold, `shift` | 0 ns | -2.604 ns at ss, core-to-lane read pointers | r17 sign-off run |
-| `core_clk` insertion / skew | 3.5 / 0.7 ns | 4.030 / 0.573 ns | r17 |
-| lane trees insertion / skew | 3.0 / 0.5 ns | at most 2.036 / 0.437 ns | r17 |
-| `axi_clk` balance to `core_clk` | 0.3 ns | 0.202 ns behind | r17 |
-| Gray pointers, launch to first synchronizer flop | 6.0 ns | at most 0.987 ns ss (`runs/gray_bus_report.txt`) | r17 |
-| Gray pointer bit-to-bit spread | 2.0 ns | at most 0.233 ns ss | r17 |
-| elastic storage to core read register | 10 ns | at most 4.330 ns ss | r17 |
-| scan chains, 0011 flush | 8 chains | 8 chains, 7,846 flops, pass on the final netlist | r17 |
-| control outputs known after reset | no X | pass on the final netlist | r17 |
-| static IR drop per rail | 3% | 0.85% | r17 sign-off run |
-| utilization, outline | 46%, 4:1 | 46.4%, core 4,555 x 1,137 um (4.0:1) | r17 |
-| die, outline goal | 5.08 mm2 | 5.305 mm2 (4,575 x 1,160 um) | r17 |
-| standard cells (estimate) | about 38,000 | 41,508 after synthesis at 3 taps per branch | r17 |
+| iteration, last captured sample to `tap_load` | 5,400 cycles | 4,295 cycles at 3 taps per branch | bench `workload`, r20 |
+| latency spread over 20 resets | 12.195 ns | 10.79 ns, RTL and final netlist (`runs/latency_results.rst`) | r20 |
+| setup, ss, `func` | 0 ns | -0.180 ns, 19 endpoints | r20 |
+| hold, `func` | 0 ns | met at every corner (0.053 ns at ff) | r20 |
+| hold, `shift` | 0 ns | -0.286 ns at ss, lane-to-core synchronizer inputs | r20 |
+| `core_clk` insertion / skew | 3.5 / 0.7 ns | 4.556 / 0.637 ns | r20 |
+| lane trees insertion / skew | 3.0 / 0.5 ns | at most 2.051 / 0.373 ns | r20 |
+| `axi_clk` balance to `core_clk` | 0.3 ns | 0.247 ns ahead | r20 |
+| Gray pointers, launch to first synchronizer flop | 6.0 ns | at most 0.985 ns ss (`runs/gray_bus_report.txt`) | r20 |
+| Gray pointer bit-to-bit spread | 2.0 ns | at most 0.219 ns ss | r20 |
+| elastic storage to core read register | 10 ns | at most 3.521 ns ss | r20 |
+| scan chains, 0011 flush | 8 chains | 8 chains, 7,894 flops, pass on the final netlist | r20 |
+| control outputs known after reset | no X | pass on the final netlist | r20 |
+| static IR drop per rail | 3% | 0.85% | r20 sign-off run |
+| utilization, outline | 46%, 4:1 | 47.1%, core 4,554 x 1,137 um (4.0:1) | r20 |
+| die, outline goal | 5.08 mm2 | 5.305 mm2 (4,575 x 1,160 um) | r20 |
+| standard cells (estimate) | about 38,000 | 41,701 after synthesis at 3 taps per branch | r20 |
 
 Timing figures that include an SRAM arc rest on the typical-only SRAM model and
 are estimates. Runs and their records are in `runs/runs.rst`.
@@ -81,11 +75,9 @@ are estimates. Runs and their records are in `runs/runs.rst`.
 ## Release 1.0
 
 Release 1.0 has not been made. It is to be the commit whose clean `make
-signoff` gives this README's figures, and no such run has completed. `signoff
-run signoff/hebe.toml --release` was run on r17's layout before the ECO, and
-its verdict, `SIGNOFF FAIL` (23 passed; rtl, antenna, slack, clocks,
-electrical, goals and record failed), is recorded in
-`runs/r17_clean_signoff.rst`. No tag is set.
+signoff` gives `SIGNOFF PASS`, and r20's gave `SIGNOFF FAIL`. No tag is set.
+The hand-off views (`make handoff`) were built from r20's final database, and
+the integration notes give their figures with r20's misses.
 
 ## RTL freeze
 
@@ -93,12 +85,12 @@ The RTL has been frozen since commit b9e5af6. After the freeze declared at
 commit 555ac40, two changes were made, each with r13's timing report as its
 reason: register reads start the read multiplexer from a core register, one
 cycle later than before, and the memory read multiplexer is selected by a core
-register that holds the accepted request's region. The bench passes on it;
-coverage and mutants run again in r17's sign-off run.
+register that holds the accepted request's region. The bench, coverage and
+mutants pass on it in r20's sign-off run.
 
 | figure | value | source |
 |---|---|---|
-| standard cells after synthesis | 41,508 cells | synthesis report, r17 |
+| standard cells after synthesis | 41,701 cells | synthesis report, r20 |
 | standard cells as placed (scan flops and taps in, before repair) | 427,954 um2 | floorplan report, r17 |
 | macros | 1,804,117 um2 | seven SRAMs |
 | core at 46% utilization and 4:1, from the placed cells | 4,457 x 1,114 um (4.97 mm2); die 4,477 x 1,134 um (5.08 mm2) | floorplan report |
