@@ -154,7 +154,7 @@ ci:
 # CLOCK TREE, ROUTING AND FINISHING
 CTS_KEY := $(call key,$(GLOBAL_KEY) $(call hash,flow/cts.tcl flow/clock_trunk.py flow/clock_balance.tcl) $(call settings,CLOCK TREE))
 ROUTE_KEY := $(call key,$(CTS_KEY) $(call hash,flow/route.tcl) $(call settings,ROUTING))
-ECO_KEY := $(call key,$(ROUTE_KEY) $(call hash,flow/eco.tcl flow/extract.tcl flow/clock_balance.tcl))
+ECO_KEY := $(call key,$(ROUTE_KEY) $(call hash,flow/eco.tcl flow/extract.tcl flow/shift_hold.tcl flow/clock_balance.tcl constraints/shift.sdc) $(call settings,ECO))
 FINISH_KEY := $(call key,$(ECO_KEY) $(call hash,flow/finish.tcl flow/gds.py) $(call settings,FINISHING))
 SRAM_LEF_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef
 GATE_AREA = $(shell awk '/^set sram_antenna_gate_area/ {print $$3}' flow/settings.tcl)
@@ -191,7 +191,8 @@ $(STAMPS)/route.%: $(STAMPS)/groute.$(ROUTE_KEY)
 	touch $@
 
 # The ECO repairs on the routed database's own extraction, made in a session of its own, in two rounds:
-# the second judges the antenna diodes that the first put in.
+# the second judges the antenna diodes that the first put in. Before each round, a session in shift
+# mode lists the delay cells that hold in shift needs on the same extraction.
 $(STAMPS)/eco.%: $(STAMPS)/route.$(ROUTE_KEY)
 	rm -f $(FLOW_BUILD)/reports/eco_retry_*.txt
 	for round in 1 2; do \
@@ -199,6 +200,9 @@ $(STAMPS)/eco.%: $(STAMPS)/route.$(ROUTE_KEY)
 	    output=$$( [ $$round -eq 1 ] && echo 5_4_eco || echo 5_5_eco ); \
 	    DATABASE=$(FLOW_BUILD)/$$input.odb TAG=$${output}_before $(OPENROAD) flow/extract.tcl \
 	        > $(FLOW_BUILD)/logs/5_$${round}_extract.log 2>&1 || exit 1; \
+	    DATABASE=$(FLOW_BUILD)/$$input.odb TAG=$${output}_before ECO_ROUND=$$round $(OPENROAD) flow/shift_hold.tcl \
+	        > $(FLOW_BUILD)/logs/5_$${round}_shift_hold.log 2>&1 || exit 1; \
+	    grep "^shift_hold" $(FLOW_BUILD)/logs/5_$${round}_shift_hold.log; \
 	    for attempt in 1 2 3 4 5; do \
 	        ECO_ROUND=$$round ECO_LOG=$(FLOW_BUILD)/logs/$${output}.log $(OPENROAD_ROUTE) flow/eco.tcl \
 	            > $(FLOW_BUILD)/logs/$${output}.log 2>&1; \

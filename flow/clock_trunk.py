@@ -176,13 +176,27 @@ for row in rows:
         x += step
 
 # TRUNKS
-# Each band driver runs a met3 trunk to the band's centre, where two spine drivers feed the west and
-# east halves of the spine.
+# Each band driver runs a met3 trunk to the band's centre, where the spine drivers sit. Each half of a
+# band has two spines from the centre, one to its inner taps and one to its outer taps: one spine
+# driver for the whole west half carried 0.50 pF (0.44 pF of wire and ten clock pins) and passed
+# 0.83 ns of slew on at ss in r20 (limit 0.75). A driver of its own for the outer quarter, on the
+# trunk where it passes, came out about 1 ns ahead of the rest and took 889 balance buffers at the
+# clock tree stage (trial on r20's placement, runs/r21_closure.rst), so every spine starts at the
+# centre and the inner ones are only shorter.
 spines = {}
+quarter = taps // 4
+
+
+def segment(k):
+    side = "west" if tap_x[k] < centre_x else "east"
+    inner = abs(k - (taps - 1) / 2) < quarter
+    return f"{side}_inner" if inner else f"{side}_outer"
+
+
 for band, y in bands.items():
     trunk = new_net(f"clock_trunk_{band}")
     drivers[band].findITerm("X").connect(trunk)
-    for side in ("west", "east"):
+    for side in sorted({segment(k) for k in range(taps)}):
         spine_driver = add(buffer, f"clock_spine_{band}_{side}", centre_x, y)
         spine_driver.findITerm("A").connect(trunk)
         spine = new_net(f"clock_spine_{band}_{side}_net")
@@ -195,7 +209,7 @@ for iterm in sinks:
     groups.setdefault(slot(*pin_centre(iterm)), []).append(iterm)
 tap_nets = []
 for (band, k), members in sorted(groups.items()):
-    side = "west" if tap_x[k] < centre_x else "east"
+    side = segment(k)
     driver = add(buffer, f"clock_tap_{band}_{k}", tap_x[k], bands[band])
     driver.findITerm("A").connect(spines[band, side])
     net = new_net(f"clock_tap_{band}_{k}_net")
@@ -218,7 +232,7 @@ for gate in gates:
     gate.findITerm("CLK").disconnect()
     first = True
     for (band, k), members in sorted(gated.items()):
-        side = "west" if tap_x[k] < centre_x else "east"
+        side = segment(k)
         if first:
             clone, net = gate, gated_net
             first = False

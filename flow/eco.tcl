@@ -95,9 +95,12 @@ proc destroy_near {pin} {
     puts "eco: wires of [dict size $nets] nets near $pin destroyed"
 }
 
-proc route_eco {} {
+proc route_eco {{end_iteration ""}} {
     global reports route_end_iteration retry_file round_number
-    if {![catch {detailed_route -output_drc $reports/eco${round_number}_drc.rpt -droute_end_iter $route_end_iteration \
+    if {$end_iteration eq ""} {
+        set end_iteration $route_end_iteration
+    }
+    if {![catch {detailed_route -output_drc $reports/eco${round_number}_drc.rpt -droute_end_iter $end_iteration \
                      -save_guide_updates -verbose 1} message]} {
         return
     }
@@ -170,8 +173,81 @@ if {$round_number == 1} {
 
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $max_wire_length
-repair_timing -setup -hold -hold_margin $hold_margin -repair_tns 100
+repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $hold_margin -repair_tns 100
 set_case_analysis 0 [get_ports scan_en]
+
+# SLEWS THAT REPAIR LEAVES
+# repair_design sizes and buffers on its own wire estimates, which here are wire load models (EST-0027),
+# so a routed net whose extracted slew is over the limit keeps its driver when the estimate is under
+# it: crossing_buffer_69's net passed 0.77 ns through both rounds of r20 (limit 0.75). Each signal
+# driver with a pin over the limit less the margin takes the largest size of its cell that may be used.
+proc usable {name} {
+    global dont_use repair_dont_use
+    foreach pattern [concat $dont_use $repair_dont_use] {
+        if {[string match $pattern $name]} {
+            return 0
+        }
+    }
+    return 1
+}
+set slew_limit [expr {0.75 * (1 - $eco_slew_margin / 100.0)}]
+set drivers {}
+foreach pin [get_pins -hierarchical *] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $slew_limit} {
+        continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || [[$block findNet [get_full_name $net]] getSigType] ne "SIGNAL"} {
+        continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+}
+set upsized 0
+foreach cell [dict keys $drivers] {
+    set master [get_property [get_cells $cell] ref_name]
+    if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} $master -> family size]} {
+        continue
+    }
+    set best $size
+    foreach candidate [get_lib_cells -quiet */${family}_*] {
+        set name [get_name $candidate]
+        if {[regexp "^${family}_(\[0-9\]+)\$" $name -> other] && $other > $best && [usable $name]} {
+            set best $other
+        }
+    }
+    if {$best > $size} {
+        replace_cell [get_cells $cell] [lindex [get_lib_cells */${family}_$best] 0]
+        puts "eco: $cell $master to ${family}_$best for slew"
+        incr upsized
+    }
+}
+puts "eco: $upsized drivers upsized for extracted slew"
+
+# HOLD IN SHIFT MODE
+# flow/shift_hold.tcl timed this round's input in shift mode on the same extraction and listed the delay
+# cells that the synchronizer inputs between scan_clk trees need; they go in here, in the same order
+# and with the same names.
+set shift_list $reports/shift_hold_$round_number.txt
+if {![file exists $shift_list]} {
+    error "eco: no $shift_list; flow/shift_hold.tcl runs before each round"
+}
+set shift_cells 0
+foreach line [split [string trim [exec cat $shift_list]] "\n"] {
+    if {[string match "#*" $line]} {
+        continue
+    }
+    lassign [split $line " "] name mterm cell
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$inst findITerm $mterm] eq "NULL"} {
+        error "eco: shift hold list names $name/$mterm, which this database does not have"
+    }
+    buffer_loads [list [$inst findITerm $mterm]] $cell shift_hold_${round_number}_$shift_cells
+    incr shift_cells
+}
+puts "eco: $shift_cells delay cells for hold in shift"
 
 # Unchanged cells are locked while the new and resized ones are legalized. Tie cells stay free,
 # because the legalizer keeps padding only around cells that it may move: a locked conb_1 let a new
@@ -210,20 +286,22 @@ foreach pin $retry_pins {
 global_route -end_incremental
 
 # DETAILED ROUTE
-# Routed incrementally, r17's 591 changed nets started from 9,391 violations among the old wires and
-# took 43 iterations (about an hour), where the route stage's full routing converged in 12 (20 min). The
-# first round therefore routes every wire again on the updated guides. A full routing takes new detours,
-# though (r18: -0.088 ns before the first round, -0.999 ns after it), so the second round, which repairs
-# those, routes only its changed nets.
-if {$round_number == 1 && ($rerouted > 0 || $retry_pins ne "")} {
+# Only the changed nets are routed again, so the wires that the extraction timed stay as they were. r18
+# and r20 routed every wire again in the first round, which took new detours (r18: -0.088 ns before
+# the round, -0.999 ns after it; r20: -0.068 to -0.362 ns). Incremental routing of r17's 591 changed
+# nets stalled among 9,391 violations with the ECO's antenna diodes; the diodes now go in at global
+# route. If the incremental routing still ends with violations, every wire is routed again.
+route_eco $eco_incremental_iterations
+set markers [llength [regexp -all -inline -line {^violation type} [exec cat $reports/eco${round_number}_drc.rpt]]]
+if {$markers > 0} {
+    puts "eco: incremental routing left $markers violations, every wire routed again"
     foreach net [$block getNets] {
         if {![$net isSpecial] && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    puts "eco: every wire routed again"
+    route_eco
 }
-route_eco
 
 # ANTENNAS
 # Each round of diodes is followed by an incremental detailed route.

@@ -131,6 +131,18 @@ set route_end_iteration 64
 set rc_rules_ss $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 set rc_rules_ff $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 
+# ECO
+# Shift-mode hold misses get delay cells on their data pins (flow/shift_hold.tcl), one per pass.
+set shift_hold_cell sky130_fd_sc_hd__dlygate4sd1_1
+set shift_hold_passes 4
+# Repair in the ECO times the nets that it changes without wires, and their routes came out 0.25 ns
+# slower than it planned in r20's second round.
+set eco_setup_margin 0.1
+# Incremental routing of the changed nets converged in 7 iterations in r20's second round; one that
+# has not converged by this many is redone from scratch.
+set eco_incremental_iterations 16
+set eco_slew_margin 5                ;# percent below the 0.75 ns limit for the drivers left after repair
+
 # FINISHING
 set fill_cells {
     sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4
