@@ -135,7 +135,12 @@ proc signatures {} {
     return $found
 }
 
-# The parasitics come from flow/extract.tcl, run on the input database just before this session.
+# The parasitics come from flow/extract.tcl, run on the input database just before this session. The
+# placement estimate goes in first and the extraction over it: then every net is timed on its extracted
+# wires, and the nets that repair changes are estimated again on the wire model, not on wire load models
+# (EST-0027), which left them without wires. Repair on wire load models claimed -0.362 to +0.073 ns
+# with three resizes and four pin swaps in r20's second round, and the routed result was -0.180.
+estimate_parasitics -placement
 foreach scene {ss ff} {
     read_spef -corner $scene $build/${eco_out}_before_$scene.spef
 }
@@ -177,9 +182,9 @@ repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $hold_ma
 set_case_analysis 0 [get_ports scan_en]
 
 # SLEWS THAT REPAIR LEAVES
-# repair_design sizes and buffers on its own wire estimates, which here are wire load models (EST-0027),
-# so a routed net whose extracted slew is over the limit keeps its driver when the estimate is under
-# it: crossing_buffer_69's net passed 0.77 ns through both rounds of r20 (limit 0.75). Each signal
+# repair_design sizes and buffers on its own wire estimates, so a routed net whose extracted slew is
+# over the limit can keep its driver when the estimate is under it: crossing_buffer_69's net passed
+# 0.77 ns through both rounds of r20 (limit 0.75). Each signal
 # driver with a pin over the limit less the margin takes the largest size of its cell that may be used.
 proc usable {name} {
     global dont_use repair_dont_use
