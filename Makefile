@@ -190,14 +190,14 @@ $(STAMPS)/route.%: $(STAMPS)/groute.$(ROUTE_KEY)
 	ROUTE_STEP=detail $(OPENROAD_ROUTE) flow/route.tcl 2>&1 | tee $(FLOW_BUILD)/logs/5_3_route.log | grep -E "DRT-0199|ANT-0002|ERROR"
 	touch $@
 
-# The ECO repairs on the routed database's own extraction, made in a session of its own, in two rounds:
-# the second judges the antenna diodes that the first put in. Before each round, a session in shift
+# The ECO repairs on the routed database's own extraction, made in a session of its own, in three
+# rounds: each judges the antenna diodes and the routes of the round before. Before each round, a session in shift
 # mode lists the delay cells that hold in shift needs on the same extraction.
 $(STAMPS)/eco.%: $(STAMPS)/route.$(ROUTE_KEY)
 	rm -f $(FLOW_BUILD)/reports/eco_retry_*.txt
-	for round in 1 2; do \
-	    input=$$( [ $$round -eq 1 ] && echo 5_route || echo 5_4_eco ); \
-	    output=$$( [ $$round -eq 1 ] && echo 5_4_eco || echo 5_5_eco ); \
+	for round in 1 2 3; do \
+	    input=$$(echo 5_route 5_4_eco 5_5_eco | cut -d' ' -f$$round); \
+	    output=$$(echo 5_4_eco 5_5_eco 5_6_eco | cut -d' ' -f$$round); \
 	    DATABASE=$(FLOW_BUILD)/$$input.odb TAG=$${output}_before $(OPENROAD) flow/extract.tcl \
 	        > $(FLOW_BUILD)/logs/5_$${round}_extract.log 2>&1 || exit 1; \
 	    DATABASE=$(FLOW_BUILD)/$$input.odb TAG=$${output}_before ECO_ROUND=$$round $(OPENROAD) flow/shift_hold.tcl \

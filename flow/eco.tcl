@@ -16,10 +16,12 @@ foreach master $sram_masters {
     read_liberty -corner ff $build/lib/${master}_fast.lib
 }
 # Round 1 repairs the routed database, round 2 the database of round 1, whose antenna diodes load
-# nets that round 1 judged without them.
+# nets that round 1 judged without them, and round 3 that of round 2: in the trials of r21 each round's
+# routing of its changed nets left a new worst path or slew (one endpoint at -0.177 ns and a 0.91 ns
+# slew after round 2), and a third round repairs those on their own extraction.
 set round_number [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
-set eco_in [dict get {1 5_route 2 5_4_eco} $round_number]
-set eco_out [dict get {1 5_4_eco 2 5_5_eco} $round_number]
+set eco_in [dict get {1 5_route 2 5_4_eco 3 5_5_eco} $round_number]
+set eco_out [dict get {1 5_4_eco 2 5_5_eco 3 5_6_eco} $round_number]
 read_db $build/$eco_in.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
@@ -203,11 +205,14 @@ foreach pin [get_pins -hierarchical *] {
         continue
     }
     set net [get_nets -quiet -of_objects $pin]
-    if {$net eq "" || [[$block findNet [get_full_name $net]] getSigType] ne "SIGNAL"} {
+    if {$net eq ""} {
         continue
     }
     foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+        set iterm [sta::sta_to_db_pin $driver]
+        if {$iterm ne "NULL" && $iterm ne "" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+            dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+        }
     }
 }
 set upsized 0

@@ -10,7 +10,7 @@ foreach master $sram_masters {
     read_liberty -corner ss $build/lib/$master.lib
     read_liberty -corner ff $build/lib/${master}_fast.lib
 }
-read_db $build/5_5_eco.odb
+read_db $build/5_6_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]

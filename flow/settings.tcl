@@ -136,9 +136,9 @@ set rc_rules_ff $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130
 set shift_hold_cell sky130_fd_sc_hd__dlygate4sd1_1
 set shift_hold_passes 4
 # Repair in the ECO times the nets that it changes on the placement estimate, which was 0.27 ns
-# optimistic on r20's worst path (+0.200 ns estimated, -0.068 extracted), whose two long nets are more
-# than a repair changes.
-set eco_setup_margin 0.15
+# optimistic on r20's worst path (+0.200 ns estimated, -0.068 extracted). In a trial of r21 on r20's
+# routed database with a margin of 0.15 ns, the first round planned +0.165 ns and routed -0.099.
+set eco_setup_margin 0.3
 # Incremental routing of the changed nets converged in 7 iterations in r20's second round; one that
 # has not converged by this many is redone from scratch.
 set eco_incremental_iterations 16
