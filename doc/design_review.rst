@@ -1,10 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had only the
-requirements and the plan, and who reported faults that they could show with a
-concrete case. A second review of the plan added cases R1 to R5. Every case
-below led to a change of the plan or the specification. The last column names
+The review findings of the plan, D1 to D11, and a second set, R1 to R5, are
+faults of the plan, each shown with a concrete case. Every case below led to a
+change of the plan or the specification. The last column names
 the test or run that shows the fix. A row marked *open* has no such test or run
 yet.
 
@@ -85,9 +84,13 @@ yet.
      - ``scripts/clock_report.tcl``: 4.100 ns and 0.555 ns routed and extracted
        (r13), 4.017 ns and 0.546 ns with the spacing rule (r14); spine
        repeaters made it worse (4.384 against 4.241 ns at the tree stage,
-       r16). 4.556 ns and 0.637 ns in r20, the run of record, with leaf
-       clusters of 18 and ``clkbuf_16`` balance buffers; the rise is not
-       traced. Still missed and listed as pending
+       r16). 4.556 ns and 0.637 ns in r20, with leaf clusters of 18 and
+       ``clkbuf_16`` balance buffers; the rise since r17 comes from two
+       ``buf_16`` repeaters that ``repair_clock_nets`` puts on each 2.6 mm
+       trunk, which keep its slew under the limit
+       (``runs/r21_closure.rst``). 4.404 ns and 0.554 ns in r22, the run of record, with an
+       inner and an outer spine per half band. Still missed and listed as
+       pending
        (``runs/r16_core_trunk.rst``, ``runs/r20_clean_signoff.rst``)
    * - D8
      - ``set_max_delay -datapath_only`` is not an OpenSTA option.
@@ -114,7 +117,8 @@ yet.
        the first ECO round.
      - ``scripts/clock_report.tcl``: 0.765 ns early routed in r13 (balanced on
        LEF wire figures), 0.222 ns late routed in r14 with the fitted wire model,
-       0.247 ns early in r20 (limit 0.3)
+       0.247 ns early in r20, 0.087 ns early in r22, the run of record (limit
+       0.3)
    * - D11
      - The lane-to-snapshot latency had no stated reference, so the 20-reset
        test could not be judged.

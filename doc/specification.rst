@@ -503,6 +503,23 @@ times the minimum spacing on met3 and met4, which brings their load to about
 0.4 pF. The drivers still pass a slew of about 0.6 ns, so the routed insertion
 is about 4.0 ns, a listed miss (``runs/r16_core_trunk.rst``).
 
+Each half of a band has two spines, both driven from the band's centre: one to
+its two inner taps and one to its two outer taps. A single spine for the west
+half carried 0.50 pF (0.44 pF of wire and ten clock pins, with the clock
+gates' copies) and passed 0.83 ns of slew at ss in r20, over the 0.75 ns limit.
+A driver for the outer quarter fed from the trunk where it passes came out
+about 1 ns ahead of the other taps and took 889 balance buffers; with both
+spines from the centre the spine drivers pass at most 0.64 ns at the clock tree
+stage and the balance takes 292 buffers (trials of r21 on r20's placement,
+``runs/r21_closure.rst``). The trunk from the root window to a band's centre
+is about 2.6 mm, which ``repair_clock_nets`` finds longer than its maximum
+wire length (2.57 to 2.75 mm, from the buffers' slew) and splits with two
+``buf_16`` repeaters. r17's trunk came out just under that length and had
+none; the repeaters are what raised the routed insertion from 4.03 ns (r17) to
+4.56 ns (r20). They keep the trunk's slew under the limit, so they stay. In
+r22, the run of record, the routed insertion is 4.404 ns and the skew 0.554 ns
+at ss, and no clock pin misses the slew limits.
+
 In ``shift`` mode ``scan_clk`` reaches every domain through its root
 multiplexer, and the lane trees are about 2 ns shallower than the core trunk.
 Delay cells on each lane multiplexer's ``scan_clk`` input are meant to make up
@@ -518,8 +535,17 @@ sized from the tree depths alone, they made the lanes 2.3 ns late. The lane
 crossings in ``shift`` have little hold margin in either direction: with a lane
 0.37 ns late the core-to-lane read pointers missed by 0.226 ns (r18), and with
 the lanes about 0.25 ns ahead the lane-to-core write pointers missed by
-0.286 ns (r20). No lane offset meets both, so those synchronizer inputs need
-hold repair in ``shift``, which the flow does not yet do (a listed miss).
+0.286 ns (r20). No lane offset meets both, so the data paths get the delay:
+before each ECO round, ``flow/shift_hold.tcl`` times the round's input in
+``shift`` on the round's own extraction, puts a ``dlygate4sd1_1`` in front of
+each synchronizer data pin that misses 0.05 ns of hold at ss or ff, one per
+pass, and lists them; the round puts the same cells in. A synchronizer's cells
+go on every bit of its register, so that a Gray pointer's bits keep their
+spread in ``func``, where these inputs are bounded as asynchronous. A scan pin
+gets a cell only if it misses outright, since the round's ``func`` repair holds
+the chains to the margin. On r20's routed database the first list had 61
+cells and took the worst ``shift`` hold from -0.236 to +0.032 ns; in r22 it had
+42 and the sign-off run found +0.052 ns at ff.
 
 The clock pins' slew limit is 0.15 ns at tt. Leaf clusters hold at most 18
 sinks within 80 um, and the buffers that delay early leaf nets are
@@ -554,13 +580,33 @@ Layer jumpers and antenna diodes go in on the global routes, after the timing
 repair there, so that detailed routing meets them once. The SRAM LEFs give
 their inputs no gate area, so the flow's run-time copies give each input
 0.06 um2. The ECO rounds repair what detailed routing leaves, with at most
-three rounds of diodes, each followed by an incremental detailed route. The
-first ECO round routes every wire again, because incremental routing of its
-changes took 43 iterations in r17; the second routes only its changed nets,
-because a full routing takes new detours (the bin update's setup went from
--0.068 to -0.362 ns in r20's first round). In r17
-every diode went in after detailed routing, and 1,292 diodes left 1,366 routing
-violations that the router did not clear.
+three rounds of diodes, each followed by an incremental detailed route. In r17
+incremental routing of the first round's changes took 43 iterations among the
+diodes that the ECO then put in, so r18 to r20 routed every wire again in the
+first round; that took new detours (the bin update's setup went from -0.068 to
+-0.362 ns in r20's first round). With the diodes at global route, every ECO
+round now routes only its changed nets, and routes every wire again only if
+that leaves violations (6 iterations on 330 changed nets in a trial of r21).
+In r17 every diode went in after detailed routing, and 1,292 diodes left 1,366
+routing violations that the router did not clear.
+
+ECO
+---
+
+The ECO has three rounds, each on the extraction of the database before it.
+Each round times every net on its extracted wires and the nets that repair
+changes on the placement estimate, which goes in under the extraction:
+without it, repair timed changed nets on wire load models and planned
++0.073 ns in r20's second round, which routed -0.180 ns. Repair aims for 0.3 ns
+of setup margin, because the estimate of the changed nets was about 0.26 ns
+optimistic after routing (a trial of r21: +0.165 ns planned, -0.099 ns
+routed). After repair, a driver whose extracted slew is still over 95% of the
+limit takes the largest usable size of its cell, since ``repair_design``
+sizes on its estimates. New and resized cells are legalized among locked
+unchanged cells; freeing the unchanged cells within 10 um of them moved 2,862
+cells, rerouted 741 nets and left -1.001 ns (a trial of r21), so it is not
+used. Each round's routing of its changed nets can leave a new worst path or
+slew, which the next round repairs.
 
 Power
 -----

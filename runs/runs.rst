@@ -33,6 +33,8 @@ r17   640c840     ECO, stopped     -0.232    -4.375     +0.034    8         0   
 r18   0c7dd82*    GDS, sign-off    -0.560    -1.113     +0.059    2         0     see record     ``r18_r19_closure.rst``
 r19   05277b7     ECO, stopped     -5.788    -9.680     +0.031    2         0     see record     ``r18_r19_closure.rst``
 r20   0e27c2a     GDS, sign-off    -0.180    -2.245     +0.053    1         0     see record     ``r20_clean_signoff.rst``
+r21   a4c6a20+    GDS, sign-off    +0.174    0.000      +0.065    1         0     see record     ``r21_closure.rst``
+r22   41de5d1     GDS, sign-off    +0.174    0.000      +0.065    1         0     see record     ``r22_clean_signoff.rst``
 ===== =========== ================ ========= ========== ========= ========= ===== ============== ===========================
 
 r01, r02 and r05 were built with ``TAPS_PER_BRANCH`` = 4, the others with 3.
@@ -40,8 +42,10 @@ r07 is r06 with the narrowest macro channel set to 15 um. r16 (marked ``*``) is
 640c840 with repeaters on the outer half of each spine. r17's and r19's figures are their
 extracted routes before the ECO. r18 (marked ``*``) ran 0c7dd82 on r17's
 netlist, with two changes in its checkout (``r18_r19_closure.rst``). r20 is the
-clean ``make signoff`` of record; its figures and r18's are the sign-off
-run's. r08, r09 and r10 have
+clean ``make signoff`` of r20's flow; its figures and r18's are the sign-off
+run's. r21 (marked ``+``) stopped in its ECO with a script error and was resumed
+in its clone from the ECO stage at 41de5d1 (``r21_closure.rst``). r22 is the
+clean ``make signoff`` of record. r08, r09 and r10 have
 20, 30 and 40 um channels; they ran the flow of 718bb24 (marked ``*``) before
 it added the repair margins and the antenna step at global route.
 The area is the design area that OpenROAD reports after repair (standard
