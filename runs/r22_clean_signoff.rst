@@ -106,11 +106,13 @@ r22's final DEF and netlist are byte-identical to those of r21's clone at the
 same commit (sha256 6874ea27... and 0733f883...; the GDS differs only in its
 time stamps), as the flow is pinned to fixed thread counts. The Gray-bus report
 (``runs/gray_bus_report.txt``) was made from r22's final database. The
-latency results (``runs/latency_results.rst``), the hand-off views and their
-model comparison, the clock insertion table of the integration notes and the
+latency results (``runs/latency_results.rst``), the clock insertion table of
+the integration notes and the
 pictures ``runs/r22_units.png`` and ``runs/r22_congestion.png`` (the global
 route's congestion, from the same global route) were made in r21's clone,
-while r22's sign-off run went on.
+while r22's sign-off run went on. ``make handoff`` was run in r22's clone
+after its ``make signoff`` and built every view (rc 0); its model comparison
+is the same as the one made in r21's clone, which the integration notes give.
 
 Checks run beside it
 --------------------
