@@ -566,6 +566,16 @@ module hebe_tb;
     return newest;
   endfunction
 
+  // Waits until the next marker has reached every lane, plus a delay.
+  task automatic wait_after_marker(input longint delay_ps);
+    longint frame;
+    frame = newest_word() / FRAME_WORDS + 1;
+    while (marker_arrival(frame) < 0)
+      pause_us(0.01);
+    if (marker_arrival(frame) + delay_ps > now_ps())
+      #((marker_arrival(frame) + delay_ps - now_ps()) / 1000.0);
+  endtask
+
   function automatic longint core_time_ps(input logic [31:0] cycles);
     return core_release_ps + longint'(cycles) * core_period_ps;
   endfunction
@@ -1292,6 +1302,7 @@ module hebe_tb;
 
   task automatic run_reset_lane();
     longint frame;
+    logic [31:0] capture_time;
     int loads;
     int order [4];
     int lane;
@@ -1349,6 +1360,33 @@ module hebe_tb;
     clear_flags();
     run_iteration(frame);
     expect_word(LANE_ERROR_ADDRESS, 0, 32'hFFFF, "LANE_ERROR");
+
+    // START goes in just after a marker has been read, so the capture still waits for its
+    // first marker when lock drops, about 500 ns before the next one.
+    lane = random_below(4);
+    note($sformatf("lane %0d reset while the capture waits for its first marker", lane));
+    wait_idle(5.0);
+    clear_flags();
+    read_word(CAPTURE_TIME_ADDRESS, capture_time);
+    wait_after_marker(300000);
+    write_word(CTRL_ADDRESS, START);
+    #50.0;
+    lane_rst_n[lane] = 1'b0;
+    pause_us(0.2);
+    read_word(CAPTURE_TIME_ADDRESS, data);
+    if (data != capture_time)
+      fail("the capture wrote its first sample before the lane reset, so the wait for a marker went untested");
+    capture_time = data;
+    lane_rst_n[lane] = 1'b1;
+    release_ps = now_ps();
+    expect_word_lock(release_ps);
+    wait_locked();
+    pause_us(2.0);
+    expect_word(STATUS_ADDRESS, 0, BUSY, "STATUS.BUSY after a capture abandoned before its first marker");
+    expect_word(IRQ_STATUS_ADDRESS, ABANDONED | LANE, 32'h7, "IRQ_STATUS after a capture abandoned before its first marker");
+    read_word(CAPTURE_TIME_ADDRESS, data);
+    if (data != capture_time)
+      fail($sformatf("CAPTURE_TIME moved from %0d to %0d after re-lock without a START", capture_time, data));
     print_iteration_figure();
   endtask
 
@@ -1377,6 +1415,36 @@ module hebe_tb;
     if (data[8:4] !== 5'h1F)
       fail($sformatf("STATUS 0x%08h after symbol 0x%03h: lock lost on a payload code error", data, symbol));
     write_word(LANE_ERROR_ADDRESS, 32'hFFFF);
+  endtask
+
+  // Cuts a run of 16 words with code errors by a lane reset, once every buffer entry holds
+  // one of them. The run ends before the release, so no CODE may follow the re-lock.
+  task automatic reset_during_code_errors(input int lane);
+    longint first;
+    longint release_ps;
+    logic [31:0] data;
+
+    first = transmitter.next_word[lane] + 2;
+    transmitter.corrupt_run(lane, first, 16);
+    while (transmitter.last_arrived(lane) < first + 12)
+      pause_us(0.02);
+    lane_rst_n[lane] = 1'b0;
+    pause_us(0.1);
+    read_word(LANE_ERROR_ADDRESS, data);
+    if (!data[4 * lane + CODE_ERROR])
+      fail($sformatf("LANE_ERROR 0x%04h lacks CODE of lane %0d during a run of code errors", data[15:0], lane));
+    clear_flags();
+    while (transmitter.last_arrived(lane) < first + 16)
+      pause_us(0.02);
+    lane_rst_n[lane] = 1'b1;
+    release_ps = now_ps();
+    expect_word_lock(release_ps);
+    wait_locked();
+
+    read_word(LANE_ERROR_ADDRESS, data);
+    if ((data & 32'hEEEE) != 0)
+      fail($sformatf("LANE_ERROR 0x%04h after lane %0d re-locked from a reset cut into code errors", data[15:0], lane));
+    clear_flags();
   endtask
 
   task automatic run_marker_error();
@@ -1430,6 +1498,10 @@ module hebe_tb;
     wait_idle(5.0);
     check_snapshot(frame, 0, 16, 64);
     expect_word(LANE_ERROR_ADDRESS, 0, 32'hFFFF, "LANE_ERROR");
+
+    note("lane resets during runs of code errors");
+    for (lane = 0; lane < 4; lane++)
+      reset_during_code_errors(lane);
     print_iteration_figure();
   endtask
 

@@ -143,6 +143,7 @@ module lane_transmitter #(
   longint     next_word [4] = '{default: 0};
   logic       positive [4] = '{default: 1'b0};
   longint     corrupt_word [4] = '{default: -1};
+  longint     corrupt_last [4] = '{default: -1};
   logic [5:0] last_bits [4] = '{default: 6'b0};
   bit         follow_scan_clock = 1'b0;         // one group per scan_clk edge, for test mode
 
@@ -190,7 +191,12 @@ module lane_transmitter #(
   endtask
 
   task automatic corrupt(input int lane, input longint word);
-    corrupt_word[lane] = word;
+    corrupt_run(lane, word, 1);
+  endtask
+
+  task automatic corrupt_run(input int lane, input longint first, input int count);
+    corrupt_last[lane] = first + count - 1;
+    corrupt_word[lane] = first;
   endtask
 
   // Puts a given symbol in the low or high half of the first payload word from `word` on
@@ -268,13 +274,14 @@ module lane_transmitter #(
       end
     end
 
-    if (word == corrupt_word[lane]) begin
+    if (corrupt_word[lane] >= 0 && word >= corrupt_word[lane] && word <= corrupt_last[lane]) begin
       if (marker) begin
         high_symbol = invalid_symbol({low_symbol[7], low_symbol[8], low_symbol[9]});
       end else begin
         low_symbol = invalid_symbol(last_bits[lane][2:0]);
       end
-      corrupt_word[lane] = -1;
+      if (word == corrupt_last[lane])
+        corrupt_word[lane] = -1;
     end
 
     queue_word[lane][queue_words[lane]] = word;
