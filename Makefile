@@ -152,7 +152,7 @@ ci:
 	bash scripts/ci.sh
 
 # CLOCK TREE, ROUTING AND FINISHING
-CTS_KEY := $(call key,$(GLOBAL_KEY) $(call hash,flow/cts.tcl flow/clock_trunk.py flow/clock_balance.tcl) $(call settings,CLOCK TREE))
+CTS_KEY := $(call key,$(GLOBAL_KEY) $(call hash,flow/cts.tcl flow/clock_trunk.py flow/clock_parity.py flow/clock_balance.tcl flow/wire_rc.tcl) $(call settings,CLOCK TREE))
 ROUTE_KEY := $(call key,$(CTS_KEY) $(call hash,flow/route.tcl) $(call settings,ROUTING))
 ECO_KEY := $(call key,$(ROUTE_KEY) $(call hash,flow/eco.tcl flow/extract.tcl flow/shift_hold.tcl flow/clock_balance.tcl constraints/shift.sdc) $(call settings,ECO))
 FINISH_KEY := $(call key,$(ECO_KEY) $(call hash,flow/finish.tcl flow/gds.py) $(call settings,FINISHING))
@@ -228,6 +228,7 @@ unit-image: $(STAMPS)/finish.$(FINISH_KEY)
 # The project's clock, Gray-bus and release-path reports, on the final database and its ss extraction.
 backend-checks: $(STAMPS)/finish.$(FINISH_KEY)
 	DATABASE=$(FLOW_BUILD)/6_final.odb SPEF=$(FINAL_SPEF) $(OPENROAD) scripts/clock_report.tcl
+	DATABASE=$(FLOW_BUILD)/6_final.odb $(OPENROAD_PYTHON) flow/clock_parity.py
 	DATABASE=$(FLOW_BUILD)/6_final.odb SPEF=$(FINAL_SPEF) $(OPENROAD) scripts/gray_report.tcl
 	DATABASE=$(FLOW_BUILD)/6_final.odb SPEF=$(FINAL_SPEF) $(OPENROAD) scripts/release_path.tcl
 
@@ -250,6 +251,8 @@ signoff: $(STAMPS)/finish.$(FINISH_KEY)
 own-checks: $(STAMPS)/finish.$(FINISH_KEY)
 	status=0; \
 	DATABASE=$(FINAL_ODB) SPEF=$(FINAL_SPEF) $(OPENROAD) scripts/clock_report.tcl || status=1; \
+	DATABASE=$(FINAL_ODB) $(OPENROAD_PYTHON) flow/clock_parity.py || status=1; \
+	DATABASE=$(FINAL_ODB) $(OPENROAD_PYTHON) scripts/clock_parity_selftest.py || status=1; \
 	DATABASE=$(FINAL_ODB) SPEF=$(FINAL_SPEF) $(OPENROAD) scripts/gray_report.tcl || status=1; \
 	DATABASE=$(FINAL_ODB) SPEF=$(FINAL_SPEF) $(OPENROAD) scripts/release_path.tcl || status=1; \
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(FINAL_ODB) || status=1; \

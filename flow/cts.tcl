@@ -34,7 +34,9 @@ if {$clock_trunk} {
 }
 
 # CLOCK TREES
-# Below a trunk only the listed nets get a tree, so the tap nets and the other clocks' roots are named.
+# core_clk is built down to its leaves by flow/clock_trunk.py. The tree builder gets only the AXI and
+# lane roots, and its repair of long clock nets must leave the core trunk and spines alone, because
+# a buffer there would add a stage that the trunk's repeater spacing already does without.
 set tree_options [list -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter]
 if {$clock_trunk} {
@@ -42,36 +44,18 @@ if {$clock_trunk} {
     lappend tree_options -clk_nets $tree_nets
 }
 clock_tree_synthesis {*}$tree_options
+if {$clock_trunk} {
+    set core_wires [get_nets [split [string trim [exec cat $build/reports/trunk_wires.txt]] "\n"]]
+    set_dont_touch $core_wires
+}
 repair_clock_nets
+if {$clock_trunk} {
+    unset_dont_touch $core_wires
+}
 
 source flow/clock_balance.tcl
-
-# CORE_CLK BALANCING
-# The taps' trees differ in depth, and the SRAM clock pins hang alone on theirs. Every leaf net whose
-# latest sink is more than clock_skew_window ahead of the latest core_clk sink gets a delay buffer in
-# front of its sinks, one round at a time.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set balance_buffers 0
-for {set round 0} {$round < $balance_rounds} {incr round} {
-    set groups [sink_groups core_clk]
-    set latest [tcl::mathfunc::max {*}[arrivals [concat {*}[dict values $groups]]]]
-    set early {}
-    dict for {net pins} $groups {
-        if {[tcl::mathfunc::max {*}[arrivals $pins]] < $latest - $clock_skew_window} {
-            lappend early $pins
-        }
-    }
-    if {$early eq ""} {
-        break
-    }
-    foreach pins $early {
-        buffer_loads [lmap pin $pins {sta::sta_to_db_pin $pin}] $clock_balance_cell clock_balance_$balance_buffers
-        incr balance_buffers
-    }
-    estimate_parasitics -placement
-}
-puts "balance: $balance_buffers delay buffers on core_clk leaf nets in $round rounds"
 
 # AXI_CLK BALANCING
 # axi_clk has a small tree at the west end, so delay cells go in at its root until its mean sink arrival
@@ -104,30 +88,46 @@ proc scan_arrival {mux} {
 }
 create_clock -name scan_probe -period 50.0 [get_ports scan_clk]
 set_propagated_clock [get_clocks scan_probe]
-set core_shift [expr {[scan_arrival u_core_clock_mux.multiplexer] + [depth core_clk u_core_clock_mux.multiplexer]}]
-foreach lane {0 1 2 3} {
-    set mux u_lane${lane}_clock_mux.multiplexer
-    set lane_depth [depth lane_clk$lane $mux]
-    set cells {}
-    while {1} {
-        set missing [expr {$core_shift - $scan_lane_lead - [scan_arrival $mux] - $lane_depth}]
+
+# Each delay cell goes in while the arrival still missing, measured again after every cell, exceeds
+# its delay less the tolerance. The lanes' cells can only add delay, so when a lane tree alone
+# comes later than the core tree less the lead, the core mux's scan_clk input is delayed first.
+proc scan_delay {mux missing prefix} {
+    global scan_delay_cells scan_delay_tolerance
+    set count 0
+    while {$count < 8} {
+        set left [uplevel #0 [list expr $missing]]
         set chosen ""
         foreach {cell delay} $scan_delay_cells {
-            if {$delay - $missing < $scan_delay_tolerance} {
+            if {$delay - $left < $scan_delay_tolerance} {
                 set chosen $cell
                 break
             }
         }
-        if {$chosen eq "" || [llength $cells] >= 8} {
+        if {$chosen eq ""} {
             break
         }
-        set scan_input [[[ord::get_db_block] findInst $mux] findITerm A1]
-        set box [[[ord::get_db_block] findInst $mux] getBBox]
-        buffer_loads [list $scan_input] $chosen scan_clock_delay_${lane}_[llength $cells] [list [$box xMin] [$box yMin]]
-        lappend cells $chosen
+        set inst [[ord::get_db_block] findInst $mux]
+        set box [$inst getBBox]
+        buffer_loads [list [$inst findITerm A1]] $chosen ${prefix}_$count [list [$box xMin] [$box yMin]]
+        incr count
         estimate_parasitics -placement
     }
-    puts [format "balance: lane %d scan_clk input %d delay cells, %.3f ns left" $lane [llength $cells] $missing]
+    return [list $count [uplevel #0 [list expr $missing]]]
+}
+proc lane_shift {lane} {
+    set mux u_lane${lane}_clock_mux.multiplexer
+    expr {[scan_arrival $mux] + [depth lane_clk$lane $mux]}
+}
+set core_mux u_core_clock_mux.multiplexer
+lassign [scan_delay $core_mux {max([lane_shift 0], [lane_shift 1], [lane_shift 2], [lane_shift 3]) + $scan_lane_lead \
+    - [scan_arrival $core_mux] - [depth core_clk $core_mux]} scan_clock_delay_core] added left
+puts [format "balance: core scan_clk input %d delay cells, %.3f ns left" $added $left]
+set core_shift [expr {[scan_arrival $core_mux] + [depth core_clk $core_mux]}]
+foreach lane {0 1 2 3} {
+    lassign [scan_delay u_lane${lane}_clock_mux.multiplexer "\$core_shift - \$scan_lane_lead - \[lane_shift $lane\]" \
+        scan_clock_delay_$lane] added left
+    puts [format "balance: lane %d scan_clk input %d delay cells, %.3f ns left" $lane $added $left]
 }
 delete_clock [get_clocks scan_probe]
 

@@ -95,14 +95,20 @@ set read_band_rows 4                 ;# rows beside a macro that take its read d
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_cluster_size 18             ;# 24 left the leaf nets at 0.15 ns of slew at tt before routing (limit 0.15)
-set clock_cluster_diameter 80
-set clock_trunk 1                    ;# 1 builds the core_clk trunks of flow/clock_trunk.py first
-set clock_taps 8                     ;# tap points along each band
-set clock_skew_window 0.45           ;# ns, leaf nets earlier than this behind the latest sink are delayed
+set clock_cluster_diameter 60
+set clock_trunk 1                    ;# 1 builds the core_clk tree of flow/clock_trunk.py first
+set clock_taps 24                    ;# tap slots along each band, about 190 um apart
+set clock_tap_fanout 12              ;# leaf drivers on one tap at most
+set clock_spine_fanout 8             ;# taps on one spine repeater at most
+set clock_gate_cluster_size 8        ;# registers on one clock gate copy at most
+set clock_band_driver sky130_fd_sc_hd__clkbuf_16
+set clock_trunk_repeaters 1          ;# inverters from each band driver to the centre, an odd count
+set clock_repeater sky130_fd_sc_hd__clkinv_16
+set clock_inner_driver sky130_fd_sc_hd__clkinv_16
+set clock_tap_driver sky130_fd_sc_hd__clkinv_8
+set clock_leaf_buffer sky130_fd_sc_hd__clkbuf_8
+set clock_macro_leaf_buffer sky130_fd_sc_hd__clkbuf_4
 set clock_delay_cell sky130_fd_sc_hd__clkbuf_8
-# A leaf net's sinks can spread over 400 um, and a clkbuf_8 in front of them passed 171 ps at tt (r17,
-# limit 150 ps), so a balance buffer is a clkbuf_16.
-set clock_balance_cell sky130_fd_sc_hd__clkbuf_16
 set axi_delay_cell sky130_fd_sc_hd__clkdlybuf4s50_2
 set axi_offset_target 0.15           ;# ns, axi_clk mean arrival behind core_clk's
 set axi_eco_step 0.25                ;# ns, ss delay of one clock_delay_cell added in the ECO

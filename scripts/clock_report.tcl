@@ -44,8 +44,8 @@ try {
 
     # SINK ARRIVALS
     # A sink is a register or macro clock pin. Clock gates are part of the tree, not sinks.
-    # The tree counts as built when most sinks hang below a buffer or inverter, because an
-    # unbuilt tree drives them straight from the root mux or a clock gate.
+    # The tree counts as built when most sinks hang below a buffer or inverter, directly or
+    # through a clock gate, because an unbuilt tree drives them from the root mux or a gate on it.
     set results {}
     set failures {}
     foreach clock {core_clk lane_clk0 lane_clk1 lane_clk2 lane_clk3 axi_clk} {
@@ -70,6 +70,10 @@ try {
                 incr macro_pins
             }
             set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+            set driver_cell [expr {$driver eq "" ? "" : [get_cells -of_objects $driver]}]
+            if {$driver_cell ne "" && [string match "*dlclkp*" [get_property $driver_cell ref_name]]} {
+                set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins [get_full_name $driver_cell]/CLK]] -filter "direction == output"]
+            }
             if {$driver ne "" && [regexp {__(clk)?(buf|inv)} [get_property [get_cells -of_objects $driver] ref_name]]} {
                 incr buffered
             }
@@ -84,6 +88,128 @@ try {
         set mean [expr {[tcl::mathop::+ {*}$sorted] / $count}]
         set tree [expr {2 * $buffered > $count ? "built" : "no tree"}]
         dict set results $clock [dict create count $count macros $macro_pins earliest $earliest latest $latest mean $mean tree $tree]
+    }
+
+    # LATEST CORE_CLK PATHS
+    # The stages to the latest sink behind a clock gate and to the latest sink without one, walked
+    # back from the sink to the root mux. An inverter hands on the other edge, so the walk follows it.
+    proc stage_list {sink} {
+        set rows {}
+        set pin $sink
+        set edge rise
+        while {1} {
+            set net [get_nets -quiet -of_objects $pin]
+            set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+            if {$driver eq ""} {
+                break
+            }
+            set cell [get_cells -of_objects $driver]
+            set master [get_property $cell ref_name]
+            set inverting [regexp {__(clk)?inv} $master]
+            set input_edge [expr {$inverting ? ($edge eq "rise" ? "fall" : "rise") : $edge}]
+            set input ""
+            foreach name {A CLK A0} {
+                set input [get_pins -quiet [get_full_name $cell]/$name]
+                if {$input ne ""} {
+                    break
+                }
+            }
+            set out [get_property $driver arrival_max_$edge]
+            set at [get_property $pin arrival_max_$edge]
+            set in [expr {$input eq "" ? $out : [get_property $input arrival_max_$input_edge]}]
+            set from [[sta::sta_to_db_pin $driver] getBBox]
+            set to [[sta::sta_to_db_pin $pin] getBBox]
+            set run [expr {(abs([$from xMin] - [$to xMin]) + abs([$from yMin] - [$to yMin])) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+            set fanout [expr {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]}]
+            lappend rows [list [get_full_name $cell] [string map {sky130_fd_sc_hd__ ""} $master] \
+                [expr {$out - $in}] [expr {$at - $out}] $at [get_property $pin slew_max] $fanout $run]
+            if {[string match "*clock_mux*" [get_full_name $cell]] || $input eq ""} {
+                break
+            }
+            set pin $input
+            set edge $input_edge
+        }
+        return [lreverse $rows]
+    }
+    set latest_gated {}
+    set latest_free {}
+    foreach pin [get_pins -quiet [all_registers -clock core_clk -clock_pins]] {
+        set master [get_property [get_cells -of_objects $pin] ref_name]
+        if {[string match "*dlclkp*" $master]} {
+            continue
+        }
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        set kind [expr {[string match "*dlclkp*" [get_property [get_cells -of_objects $driver] ref_name]] ? "latest_gated" : "latest_free"}]
+        set arrival [get_property $pin arrival_max_rise]
+        if {[set $kind] eq "" || $arrival > [lindex [set $kind] 1]} {
+            set $kind [list $pin $arrival]
+        }
+    }
+    set earliest_sink {}
+    foreach pin [get_pins -quiet [all_registers -clock core_clk -clock_pins]] {
+        if {![string match "*dlclkp*" [get_property [get_cells -of_objects $pin] ref_name]]} {
+            set arrival [get_property $pin arrival_max_rise]
+            if {$earliest_sink eq "" || $arrival < [lindex $earliest_sink 1]} {
+                set earliest_sink [list $pin $arrival]
+            }
+        }
+    }
+    foreach {title kind} {"latest gated sink" latest_gated "latest sink without a gate" latest_free "earliest sink" earliest_sink} {
+        if {[set $kind] eq ""} {
+            continue
+        }
+        set sink [lindex [set $kind] 0]
+        puts ""
+        puts "core_clk stages to the $title, [get_full_name $sink] (ss, ns)"
+        puts [format "  %-44s %-12s %6s %6s %7s %6s %6s %7s" instance cell cell wire arrival slew fanout "run um"]
+        foreach row [stage_list $sink] {
+            puts [format "  %-44s %-12s %6.3f %6.3f %7.3f %6.3f %6d %7.0f" {*}$row]
+        }
+    }
+
+    # BACK-TO-BACK CLOCK BUFFERS
+    # A buffer or inverter of core_clk whose only load is another one, placed within 100 um, is a
+    # stage that a tap or leaf driver would have saved.
+    set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+    set pending [list [[[$block findInst u_core_clock_mux.multiplexer] findITerm X] getNet]]
+    set seen {}
+    set back_to_back {}
+    set stages 0
+    while {[llength $pending]} {
+        set net [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        set driver [$net getFirstOutput]
+        set loads [lsearch -all -inline -not -exact [$net getITerms] $driver]
+        foreach iterm $loads {
+            set inst [$iterm getInst]
+            if {[regexp {__((clk)?(buf|inv|dly)|s?dlclkp)} [[$inst getMaster] getName]]} {
+                incr stages
+                foreach other [$inst getITerms] {
+                    if {[$other isOutputSignal]} {
+                        lappend pending [$other getNet]
+                    }
+                }
+                set source [expr {$driver eq "NULL" ? "" : [$driver getInst]}]
+                if {[llength $loads] == 1 && $source ne "" && [regexp {__(clk)?(buf|inv|dly)} [[$source getMaster] getName]]} {
+                    lassign [$source getLocation] x0 y0
+                    lassign [$inst getLocation] x1 y1
+                    if {abs($x0 - $x1) + abs($y0 - $y1) < 100 * $micron} {
+                        lappend back_to_back "[$source getName] -> [$inst getName]"
+                    }
+                }
+            }
+        }
+    }
+    puts ""
+    puts "core_clk: $stages buffers, inverters and gates, [llength $back_to_back] back to back"
+    foreach pair $back_to_back {
+        puts "  back to back: $pair"
+        lappend failures "core_clk back-to-back clock buffers $pair"
     }
 
     # LIMITS
