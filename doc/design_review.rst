@@ -2,7 +2,8 @@ Design review
 =============
 
 The review findings of the plan, D1 to D11, and a second set, R1 to R5, are
-faults of the plan, each shown with a concrete case. Every case below led to a
+faults of the plan, each shown with a concrete case. C1 to C5 are faults of
+the first plan for the inverter-repeated core clock tree of release 1.1. Every case below led to a
 change of the plan or the specification. The last column names
 the test or run that shows the fix. A row marked *open* has no such test or run
 yet.
@@ -165,3 +166,52 @@ yet.
      - A lane reset abandons only a capture. After the last sample is stored the
        iteration completes.
      - bench run ``reset_lane``
+   * - C1
+     - ``clkinv_16`` band drivers put 77 fF on the root ``mux2_4``, which
+       would then take about 0.58 ns and pass 0.40 ns of slew, where 15 fF of
+       ``clkbuf_16`` inputs leave it at 0.35 ns.
+     - serious
+     - The band drivers are ``clkbuf_16``.
+     - stage listing of the latest paths in ``scripts/clock_report.tcl``
+       (multiplexer 0.354 ns at the clock tree stage)
+   * - C2
+     - The four spine drivers at a band's centre load the trunk like 1 mm of
+       wire. With segments of 0.8 to 1.2 mm the inner taps would see four
+       inversions and the outer ones five, an inverted clock into the
+       latch-based clock gates.
+     - serious
+     - The count is set by the structure, not by segment lengths: one trunk
+       repeater, the spine driver, one spine repeater and an inverting tap give
+       four to every gate, leaf and sink, with the centre load counted when the
+       trunk repeater is placed.
+     - the parity check of ``flow/clock_trunk.py`` (``flow/clock_parity.py``),
+       which stopped the tree on a trial with an odd count, and
+       ``scripts/clock_parity_selftest.py`` in ``make own-checks``
+   * - C3
+     - Two levels of the tree builder below a tap cost about 1.05 ns, not the
+       0.6 ns planned (r16).
+     - serious
+     - One level below the taps: each tap drives leaf drivers directly.
+     - stage listing and insertion at the clock tree stage and routed
+       (``runs/r23_core_tree.rst``)
+   * - C4
+     - ``clock_tree_synthesis -clk_nets`` puts a root buffer behind every tap,
+       and a clock gate driving a 0.10 to 0.15 pF first-level net takes 0.68 to
+       0.84 ns.
+     - serious
+     - Taps and leaves are built on OpenDB by the tree script, and each clock
+       gate is copied for every cluster of at most 8 registers, so it drives
+       0.03 to 0.05 pF as a leaf.
+     - ``scripts/clock_report.tcl`` fails on a buffer or inverter whose only
+       load is another one within 100 um (two were found and removed in the
+       trials)
+   * - C5
+     - In ``shift`` the faster core tree leaves the lanes 0.8 ns or more late,
+       and the core-to-lane read pointers would miss hold by about 0.65 ns at
+       ss. The lanes' delay cells can only add delay.
+     - minor
+     - The core multiplexer's ``scan_clk`` input takes delay cells in ``shift``
+       only, until the latest lane is 0.3 ns ahead; padding of the read-pointer
+       synchronizer inputs by ``flow/shift_hold.tcl`` remains the fallback.
+     - ``shift`` hold at ss and ff and the ``shift`` port skew in the sign-off
+       run of ``runs/r23_core_tree.rst``

@@ -489,42 +489,102 @@ Clock trees
 The caps of the chip's clock budget are 3.5 ns of insertion and 0.7 ns of skew
 for ``core_clk`` (macro clock pins included) and 3.0 ns and 0.5 ns for each
 lane tree, at ss with the derates. A stock tree on this floorplan reaches about
-5.8 ns of insertion and 1.0 ns of skew on ``core_clk``, because the macros block
-met1 to met4 across the middle of the strip. The core clock therefore gets a
-designed trunk in each band, fed from the root multiplexer in the west channel,
-with the tree builder below the trunk taps. From the ss Liberty a ``clkbuf_16``
-stage costs about 0.25 ns plus 1.0 ns/pF, so segments of 1.5 to 2 mm cost 0.35
-to 0.4 ns/mm. The budget is 0.35 ns (multiplexer), 1.7 ns (4.5 mm of trunk),
-0.45 ns (tap driver or clock gate) and 0.4 ns (leaf), 2.9 ns in all, or about
-3.05 ns with the 5% derate. Routed, each band driver and spine driver carries
-about 2.3 mm of met3, mostly coupling capacitance at minimum spacing (0.45 pF
-in r13). The trunk and spine wires therefore take a non-default rule of three
-times the minimum spacing on met3 and met4, which brings their load to about
-0.4 pF. The drivers still pass a slew of about 0.6 ns, so the routed insertion
-is about 4.0 ns, a listed miss (``runs/r16_core_trunk.rst``).
+5.8 ns on ``core_clk``, because the macros block met1 to met4 across the middle
+of the strip, and three ``clkbuf_16`` trunks with the tree builder below their
+taps reached 4.03 to 4.56 ns routed (r14 to r22). Their stages received 0.57 to
+0.64 ns of slew from 2 mm segments, each tap had the builder's root buffer and
+two more levels below it (1.47 ns from a tap to its latest sink in r22), and
+``repair_clock_nets`` split each trunk with two ``buf_16`` repeaters.
 
-Each half of a band has two spines, both driven from the band's centre: one to
-its two inner taps and one to its two outer taps. A single spine for the west
-half carried 0.50 pF (0.44 pF of wire and ten clock pins, with the clock
-gates' copies) and passed 0.83 ns of slew at ss in r20, over the 0.75 ns limit.
-A driver for the outer quarter fed from the trunk where it passes came out
-about 1 ns ahead of the other taps and took 889 balance buffers; with both
-spines from the centre the spine drivers pass at most 0.64 ns at the clock tree
-stage and the balance takes 292 buffers (trials of r21 on r20's placement,
-``runs/r21_closure.rst``). The trunk from the root window to a band's centre
-is about 2.6 mm, which ``repair_clock_nets`` finds longer than its maximum
-wire length (2.57 to 2.75 mm, from the buffers' slew) and splits with two
-``buf_16`` repeaters. r17's trunk came out just under that length and had
-none; the repeaters are what raised the routed insertion from 4.03 ns (r17) to
-4.56 ns (r20). They keep the trunk's slew under the limit, so they stay. In
-r22, the run of record, the routed insertion is 4.404 ns and the skew 0.554 ns
-at ss, and no clock pin misses the slew limits.
+``core_clk`` is therefore built down to its leaves by ``flow/clock_trunk.py``
+on OpenDB, and the tree builder only builds the AXI and lane trees. From the
+root multiplexer in the west channel, every sink of a band passes these
+stages:
+
+=================== ============== ===================================================
+stage               cell           drives
+=================== ============== ===================================================
+root multiplexer    ``mux2_4``     the two band drivers beside it
+band driver         ``clkbuf_16``  the first trunk segment, about 1.6 mm
+trunk repeater      ``clkinv_16``  the second segment to the band's centre and the
+                                   four spine drivers there
+spine driver        ``clkinv_16``  a feed along the inner or outer half of one side
+spine repeater      ``clkinv_16``  a spine segment with at most 8 taps
+tap                 ``clkinv_8``   at most 12 leaf drivers
+leaf                ``clkbuf_8``   at most 18 registers within 60 um
+(gated leaf)        ``sdlclkp_4``  a copy of the clock gate for at most 8 registers
+(macro leaf)        ``clkbuf_4``   one SRAM clock pin
+=================== ============== ===================================================
+
+The choices follow from the ss Liberty and the clock wire of the fitted model
+(0.167 fF and 0.23 ohm per um):
+
+- A ``clkinv_16`` stage is about 0.3 ns/mm when it drives 1 to 1.7 mm, against
+  about 0.5 ns/mm for a ``clkbuf_16``, whose small first stage turns a slow
+  input slew into delay. Inverters repeat the clock from the band driver on.
+- The band drivers are ``clkbuf_16``, because a ``clkinv_16`` has 38 fF of
+  input and two of them would slow the ``mux2_4`` from about 0.35 to 0.58 ns.
+- Every clock gate, leaf buffer, register and macro clock pin must see an even
+  count of inverters, or the latch-based gates would get an inverted clock. With
+  the trunk repeater, the spine driver, the spine repeater and the tap the
+  count is four. The tree script stops on any odd count (``flow/clock_parity.py``),
+  and ``scripts/clock_parity_selftest.py`` shows it stopping on a leaf with an
+  extra inverter in front.
+- A tap is an inverter, so the count is even with a single trunk repeater, and
+  the tap itself takes about 0.3 ns where a ``clkbuf_16`` took about 0.5 ns. The
+  trunk repeater sits where both trunk stages drive the same load counted as
+  wire (about 1.3 mm from the root window), the pins counted at their
+  capacitance.
+- A spine repeater for a whole half side took up to 26 taps and 0.64 ns in the
+  channelizer's region, so the taps of each half side are split into runs of at
+  most 8 along it, each with its own repeater, all fed by the spine driver. A run
+  of one tap has its repeater halfway back toward the spine's start, so that no
+  buffer sits right in front of another.
+- A gate copy with 12 registers passed about 0.19 ns of slew at tt on the
+  placement estimate, over the 0.15 ns limit, so gate copies take at most 8
+  registers and every leaf spans at most 60 um.
+- The trunk and spine nets take a non-default rule of three times the minimum
+  spacing on met3 and met4, which took most of the coupling off the 2 mm
+  segments of the earlier trunks (0.45 to 0.4 pF in r13 and r14). They are
+  held from ``repair_clock_nets``, which would split any net longer than
+  its maximum wire length (2.57 mm in these runs) with ``buf_16`` repeaters.
+- The tree builder's root buffer behind every tap is gone, and no balance
+  buffers are added to ``core_clk``, because each would be a buffer right
+  behind another. ``scripts/clock_report.tcl`` lists any such pair within
+  100 um as a failure and prints the stages of the latest gated, the latest
+  ungated and the earliest sink.
+
+At the clock tree stage of the final settings, the estimate on the placement of
+r22's netlist gives 3.304 ns of insertion and 0.647 ns of skew (latest path
+below, including the 5% derate):
+
+=========================== ========== ========== ==========
+stage                       cell (ns)  wire (ns)  arrival (ns)
+=========================== ========== ========== ==========
+root multiplexer            0.354      0.000      0.382
+band driver                 0.575      0.073      1.030
+trunk repeater              0.488      0.055      1.573
+spine driver (west, outer)  0.455      0.105      2.133
+spine repeater              0.364      0.003      2.500
+tap                         0.311      0.005      2.816
+clock gate copy             0.488      0.001      3.304
+=========================== ========== ========== ==========
+
+The placement estimate is pessimistic for this tree: a trial with 12 registers
+per gate copy came out at 3.321 ns estimated and 3.140 ns routed and extracted.
+The trial runs and the routed figures of the run of record are in
+``runs/r23_core_tree.rst``.
 
 In ``shift`` mode ``scan_clk`` reaches every domain through its root
-multiplexer, and the lane trees are about 2 ns shallower than the core trunk.
-Delay cells on each lane multiplexer's ``scan_clk`` input are meant to make up
-that difference, so that the lane crossings meet hold in ``shift`` and the lane
-port registers stay within the port skew limit. The functional lane clocks do
+multiplexer, and the lane trees are shallower than the core tree. Delay cells
+on each lane multiplexer's ``scan_clk`` input make up that difference, so that
+the lane crossings meet hold in ``shift`` and the lane port registers stay
+within the port skew limit. Delay cells can only add delay, and with the
+inverter-repeated core tree a lane tree plus its longer ``scan_clk`` wire can
+come later than the core tree less the 0.3 ns lead. The core multiplexer's
+``scan_clk`` input therefore takes cells of the same kind first, until the
+latest lane is 0.3 ns ahead again (two cells at the clock tree stage of the
+final settings). The functional lane clocks do
 not pass through these cells. The ``scan_clk`` wire reaches the lane
 multiplexers up to 1.3 ns after the core multiplexer, so the cells are sized on
 the measured arrival. The clock tree stage puts a probe clock on the
@@ -546,11 +606,6 @@ gets a cell only if it misses outright, since the round's ``func`` repair holds
 the chains to the margin. On r20's routed database the first list had 61
 cells and took the worst ``shift`` hold from -0.236 to +0.032 ns; in r22 it had
 42 and the sign-off run found +0.052 ns at ff.
-
-The clock pins' slew limit is 0.15 ns at tt. Leaf clusters hold at most 18
-sinks within 80 um, and the buffers that delay early leaf nets are
-``clkbuf_16``, because a ``clkbuf_8`` in front of a leaf whose sinks spread over
-400 um passed 0.17 ns at tt in r17.
 
 ``axi_clk`` is balanced to within 0.3 ns of the core tree's mean arrival, so
 the timed 2:1 paths need no hold buffers on every bit. Delay cells at its root

@@ -59,14 +59,25 @@ estimate_parasitics -placement
 
 # AXI_CLK BALANCING
 # axi_clk has a small tree at the west end, so delay cells go in at its root until its mean sink arrival
-# is within axi_offset_target of core_clk's. Otherwise every 2:1 path would need hold buffers.
+# is within axi_offset_target of core_clk's. Otherwise every 2:1 path would need hold buffers. Each cell
+# is the largest that overshoots by less than the tolerance: two clkdlybuf4s50_2 left axi_clk 0.254 ns
+# late on the first placement of this tree, where the ECO can only add delay.
 set axi_root [[[ord::get_db_block] findInst u_axi_clock_mux.multiplexer] findITerm X]
 for {set round 0} {$round < 2 * $balance_rounds} {incr round} {
     set offset [expr {[mean_arrival core_clk] - [mean_arrival axi_clk]}]
     if {$offset < $axi_offset_target} {
         break
     }
-    set cell [expr {$offset > 0.5 ? $axi_delay_cell : $clock_delay_cell}]
+    set cell ""
+    foreach {candidate delay} $scan_delay_cells {
+        if {$delay - $offset < $scan_delay_tolerance} {
+            set cell $candidate
+            break
+        }
+    }
+    if {$cell eq ""} {
+        break
+    }
     set loads [lsearch -all -inline -not [[$axi_root getNet] getITerms] $axi_root]
     buffer_loads $loads $cell axi_clock_delay_$round
     estimate_parasitics -placement

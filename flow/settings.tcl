@@ -109,7 +109,6 @@ set clock_tap_driver sky130_fd_sc_hd__clkinv_8
 set clock_leaf_buffer sky130_fd_sc_hd__clkbuf_8
 set clock_macro_leaf_buffer sky130_fd_sc_hd__clkbuf_4
 set clock_delay_cell sky130_fd_sc_hd__clkbuf_8
-set axi_delay_cell sky130_fd_sc_hd__clkdlybuf4s50_2
 set axi_offset_target 0.15           ;# ns, axi_clk mean arrival behind core_clk's
 set axi_eco_step 0.25                ;# ns, ss delay of one clock_delay_cell added in the ECO
 set balance_rounds 8
@@ -117,7 +116,7 @@ set crossing_buffer sky130_fd_sc_hd__buf_8
 set hold_margin 0.05
 set trunk_spacing {met3 0.9 met4 0.9}   ;# um, three times the minimum, on trunk and spine wires
 set trunk_width {met3 0.3 met4 0.3}
-# Delay cells on the lane muxes' scan_clk inputs, each with its ss delay in ns at a light load
+# Delay cells at the axi_clk root and on the clock muxes' scan_clk inputs, each with its ss delay in ns at a light load
 set scan_delay_cells {sky130_fd_sc_hd__clkdlybuf4s50_2 0.92 sky130_fd_sc_hd__clkbuf_8 0.25}
 # A cell goes in while it overshoots the core arrival by less than this. r18 went 0.41 ns over with half
 # the large cell's delay allowed, and its shift hold missed by 0.20 ns at the clock tree stage.

@@ -83,8 +83,8 @@ OPEN`, not `SIGNOFF PASS`. The misses that stand:
   reorder) reached 5.305 mm2 at best.
 - `core_clk` insertion 4.404 ns against the 3.5 ns cap (skew 0.554 ns meets
   0.7). Cause: about 4.5 mm of trunk and spine at ss through the macro row;
-  three trunk designs missed by about 0.5 ns, and the trunk's repeaters are
-  needed for its slew.
+  three trunk designs missed by 0.53 to 1.06 ns routed (0.904 ns in r22), and
+  the trunk's repeaters are needed for its slew.
 
 `signoff run signoff/hebe.toml --release` on the final layout gave `SIGNOFF
 FAIL` with 29 passed and `goals` failed: there the die-area goal, open under
@@ -142,7 +142,7 @@ KLayout with its Python module, Python 3 and the sky130A PDK with
 | `make place` | synthesis, floorplan, power grid, scan and placement |
 | `make congestion` | the placement's routing-demand report and picture (with the global route's overflow once it has run) |
 | `make route` | clock trees, global and detailed routing |
-| `make eco` | two ECO rounds on the routed database's extraction, with the antenna diodes |
+| `make eco` | three ECO rounds on the routed database's extraction, with the `shift` hold cells and the antenna diodes |
 | `make finish` | fill, final database, netlist, extraction and GDS |
 | `make own-checks` | the project's own checks on the final layout: clock, Gray-bus and release-path reports, floorplan, scan flush, four-state run |
 | `make signoff` | every stage as its keys demand, the whole `signoff run signoff/hebe.toml`, then `make own-checks` (the stages of r12 and r13 took about two and a half hours from synthesis to the end of the sign-off run) |
