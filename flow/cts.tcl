@@ -103,6 +103,7 @@ set_propagated_clock [get_clocks scan_probe]
 # Each delay cell goes in while the arrival still missing, measured again after every cell, exceeds
 # its delay less the tolerance. The lanes' cells can only add delay, so when a lane tree alone
 # comes later than the core tree less the lead, the core mux's scan_clk input is delayed first.
+# The first mux named is where the cells go, and all named muxes hang on them.
 proc scan_delay {mux missing prefix} {
     global scan_delay_cells scan_delay_tolerance
     set count 0
@@ -118,9 +119,9 @@ proc scan_delay {mux missing prefix} {
         if {$chosen eq ""} {
             break
         }
-        set inst [[ord::get_db_block] findInst $mux]
-        set box [$inst getBBox]
-        buffer_loads [list [$inst findITerm A1]] $chosen ${prefix}_$count [list [$box xMin] [$box yMin]]
+        set pins [lmap name $mux {[[ord::get_db_block] findInst $name] findITerm A1}]
+        set box [[[lindex $pins 0] getInst] getBBox]
+        buffer_loads $pins $chosen ${prefix}_$count [list [$box xMin] [$box yMin]]
         incr count
         estimate_parasitics -placement
     }
@@ -130,8 +131,10 @@ proc lane_shift {lane} {
     set mux u_lane${lane}_clock_mux.multiplexer
     expr {[scan_arrival $mux] + [depth lane_clk$lane $mux]}
 }
+# The AXI multiplexer's scan_clk input shares the core's cells, so that axi_clk keeps its func balance
+# to core_clk in shift, where the 2:1 transfers are timed on one clock.
 set core_mux u_core_clock_mux.multiplexer
-lassign [scan_delay $core_mux {max([lane_shift 0], [lane_shift 1], [lane_shift 2], [lane_shift 3]) + $scan_lane_lead \
+lassign [scan_delay [list $core_mux u_axi_clock_mux.multiplexer] {max([lane_shift 0], [lane_shift 1], [lane_shift 2], [lane_shift 3]) + $scan_lane_lead \
     - [scan_arrival $core_mux] - [depth core_clk $core_mux]} scan_clock_delay_core] added left
 puts [format "balance: core scan_clk input %d delay cells, %.3f ns left" $added $left]
 set core_shift [expr {[scan_arrival $core_mux] + [depth core_clk $core_mux]}]
