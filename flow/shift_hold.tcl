@@ -45,7 +45,8 @@ proc worst_hold {} {
 # margin, and every bit of its register group gets the cell, whether or not it misses itself. A scan
 # or other pin gets a cell of its own only if it misses outright: the round's func repair, which runs
 # with scan_en free, holds the chains to the margin (in r20 18 bits of a butterfly delay line sat at
-# 0.047 ns and would have taken 300 cells as groups).
+# 0.047 ns and would have taken 300 cells as groups). Such a pin is its own group, because a macro can
+# miss on many inputs at once.
 proc group_name {name} {
     regsub {\\?\[[0-9]+\\?\]$} $name "" group
     return $group
@@ -68,7 +69,7 @@ proc missing_groups {} {
         set name [[$iterm getInst] getName]
         if {$mterm ne "D"} {
             if {[get_property $path slack] < 0} {
-                dict set groups $name [list [list $name $mterm]]
+                dict set groups "$name/$mterm" [list [list $name $mterm]]
             }
             continue
         }
