@@ -3,7 +3,10 @@ Design review
 
 The review findings of the plan, D1 to D11, and a second set, R1 to R5, are
 faults of the plan, each shown with a concrete case. C1 to C5 are faults of
-the first plan for the inverter-repeated core clock tree of release 1.1. Every case below led to a
+the first plan for the inverter-repeated core clock tree of release 1.1. T1 to
+T6 came from a further review of the tree as the specification describes it,
+made on the requirements and the specification alone, with figures estimated
+from the Liberty. Rows marked *open* are not fixed. Every case below led to a
 change of the plan or the specification. The last column names
 the test or run that shows the fix. A row marked *open* has no such test or run
 yet.
@@ -215,3 +218,60 @@ yet.
        synchronizer inputs by ``flow/shift_hold.tcl`` remains the fallback.
      - ``shift`` hold at ss and ff and the ``shift`` port skew in the sign-off
        run of ``runs/r23_core_tree.rst``
+   * - T1
+     - The core skew (0.647 ns at the clock tree stage) carries the late
+       derate on both ends. With the early derate on the earliest sink and no
+       common-path credit it would be about 0.9 ns.
+     - serious
+     - The specification now defines insertion and skew as the clock report
+       measures them (late arrivals, late derate, no common-path credit).
+       Every path is timed with both derates and common-path credit by the
+       sign-off slack check. Whether the chip's 0.7 ns cap means the early and
+       late derated spread is not settled here: *open*.
+     - ``scripts/clock_report.tcl`` and ``func`` hold at ss, tt and ff in the
+       sign-off run of ``runs/r23_core_tree.rst``
+   * - T2
+     - In ``shift`` the core multiplexer's ``scan_clk`` input had delay cells
+       that the AXI multiplexer's lacked, so ``axi_clk`` led ``core_clk`` by
+       about 1 ns and the timed AXI-to-core paths (the matrix macro's inputs)
+       missed hold (-0.605 ns at ss at the clock tree stage).
+     - serious
+     - The AXI multiplexer's ``scan_clk`` input hangs on the core's delay
+       cells.
+     - ``shift`` hold at ss and ff in the sign-off run (-0.140 ns at the clock
+       tree stage, before the ECO's ``shift`` hold cells)
+   * - T3
+     - The root ``mux2_4`` passes a falling edge about 0.2 ns slower than a
+       rising one at ss, and the half-cycle SRAM read path also absorbs the
+       source duty cycle and a typical-only macro model.
+     - minor
+     - OpenSTA times each edge through every stage, so the sign-off setup
+       check includes the distortion of the tree. The source duty cycle is not
+       in the constraints, and the macro's ss delay is unknown: *open*.
+     - setup at ss in the sign-off run (read data registers)
+   * - T4
+     - The 0.15 ns slew limit had no stated scope, and a clock gate copy with
+       8 registers has little headroom at tt.
+     - minor
+     - The specification states the limit (every register and macro clock pin
+       at tt). Taps and gate copies are bounded by count and span, not by
+       capacitance: a gate copy that misses cannot be upsized further.
+     - ``clocks`` check of the sign-off run (clock pin slew at tt)
+   * - T5
+     - ``axi_clk`` is balanced to the core tree's mean, while its core-side
+       registers hang on the west outer spine, about 0.1 ns later than the
+       mean, so 2:1 bits can miss hold at ff.
+     - minor
+     - Not changed. Hold repair covers the bits that miss.
+     - ``func`` hold at ff in the sign-off run
+   * - T6
+     - The specification said the macros are clocked on the falling edge,
+       which reads as an inverted clock pin against the parity rule. The parity
+       check was not stated to run on the final database.
+     - minor
+     - The sentence now says that the macro drives its read data after the
+       falling edge of a true clock. ``flow/clock_parity.py``, its self-test
+       and the clock report run on the final database in ``make own-checks``.
+       The ECO's slew step touches only signal nets, so it never resizes a
+       clock cell.
+     - ``make own-checks`` in the run of record

@@ -470,7 +470,8 @@ south       AXI slave and registers at the west end, the four lane receivers abo
 =========== =========================================================================
 
 Each macro's read data reaches its wrapper's read data register within half a
-core cycle, because the macro is clocked on the falling edge. Placed freely, the
+core cycle, because the macro drives its read data after the falling edge of its
+clock (its clock pin sees the same edge as every register). Placed freely, the
 registers follow their readers, up to 2 mm from the macro in r17, where that
 path missed setup by 0.23 ns at ss. Global placement therefore holds each read
 data register in front of its ``dout`` pin, in the first four rows beyond the
@@ -488,7 +489,14 @@ Clock trees
 
 The caps of the chip's clock budget are 3.5 ns of insertion and 0.7 ns of skew
 for ``core_clk`` (macro clock pins included) and 3.0 ns and 0.5 ns for each
-lane tree, at ss with the derates. A stock tree on this floorplan reaches about
+lane tree, at ss with the derates. We measure insertion as the latest rising
+arrival at a register or macro clock pin, and skew as the latest less the
+earliest such arrival, both with the late 5% derate and without common-path
+credit (``scripts/clock_report.tcl``). Every path is timed in addition with
+the early and late derates and common-path credit by the sign-off slack check,
+which is what the hold and setup figures give. The clock-pin slew limit is the
+sign-off one: 0.15 ns at tt on every register and macro clock pin, not on the
+trunk. A stock tree on this floorplan reaches about
 5.8 ns on ``core_clk``, because the macros block met1 to met4 across the middle
 of the strip, and three ``clkbuf_16`` trunks with the tree builder below their
 taps reached 4.03 to 4.56 ns routed (r14 to r22). Their stages received 0.57 to
