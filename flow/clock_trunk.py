@@ -248,10 +248,10 @@ def spine_part(band, k):
 
 # LEAF CLUSTERS
 # Pins are split at the median of the longer side of their box until each group has at most the
-# given number and, for leaves, spans at most clock_cluster_diameter either way.
+# given number and, for leaves, spans at most clock_leaf_diameter either way.
 cluster_size = int(setting("clock_cluster_size"))
 gate_cluster_size = int(setting("clock_gate_cluster_size"))
-diameter = dbu(float(setting("clock_cluster_diameter")))
+diameter = dbu(float(setting("clock_leaf_diameter")))
 tap_fanout = int(setting("clock_tap_fanout"))
 
 

@@ -236,6 +236,27 @@ foreach cell [dict keys $drivers] {
 }
 puts "eco: $upsized drivers upsized for extracted slew"
 
+# MACRO OUTPUTS
+# Repair leaves a macro output over its capacitance limit alone: u_refbins.macro/dout0[2] carried
+# 40.9 fF (limit 27.6) through all three rounds of r23 on a 30 um net that the router took round
+# the macro's keep-out. Such a pin gets a buffer at its edge, which takes the net's loads.
+sta::redirect_string_begin
+report_check_types -max_capacitance -violators
+set violators [sta::redirect_string_end]
+set macro_buffers 0
+foreach {line name} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $violators] {
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    if {$iterm eq "NULL" || ![[[$iterm getInst] getMaster] isBlock] || ![$iterm isOutputSignal]} {
+        continue
+    }
+    set loads [lsearch -all -inline -not -exact [[$iterm getNet] getITerms] $iterm]
+    set box [$iterm getBBox]
+    buffer_loads $loads $macro_output_buffer macro_output_buffer_${round_number}_$macro_buffers \
+        [list [$box xMin] [$box yMin]]
+    incr macro_buffers
+}
+puts "eco: $macro_buffers macro outputs over their capacitance limit buffered"
+
 # HOLD IN SHIFT MODE
 # flow/shift_hold.tcl timed this round's input in shift mode on the same extraction and listed the delay
 # cells that the synchronizer inputs between scan_clk trees need; they go in here, in the same order
@@ -322,6 +343,13 @@ for {set round 0} {$round < $route_antenna_rounds} {incr round} {
     route_eco
 }
 puts "eco antenna repair: $round rounds"
+
+# A side-area violation on met1 outlasts any number of diodes (r23: bank_write_address[10], ratio 414
+# against 400, one diode in each of three rounds), so what is left takes a jumper to a higher layer.
+if {[repair_antennas $diode_cell -iterations 1 -ratio_margin 30 -jumper_only]} {
+    route_eco
+    puts "eco: jumpers on the nets that diodes did not mend"
+}
 check_antennas -report_file $reports/eco${round_number}_antennas.rpt
 global_connect
 write_db $build/$eco_out.odb

@@ -95,7 +95,8 @@ set read_band_rows 4                 ;# rows beside a macro that take its read d
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_cluster_size 18             ;# 24 left the leaf nets at 0.15 ns of slew at tt before routing (limit 0.15)
-set clock_cluster_diameter 60
+set clock_cluster_diameter 80          ;# um, the tree builder's leaf clusters of the AXI and lane trees
+set clock_leaf_diameter 60            ;# um, the span of a core_clk leaf
 set clock_trunk 1                    ;# 1 builds the core_clk tree of flow/clock_trunk.py first
 set clock_taps 24                    ;# tap slots along each band, about 190 um apart
 set clock_tap_fanout 12              ;# leaf drivers on one tap at most
@@ -137,6 +138,7 @@ set rc_rules_ss $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130
 set rc_rules_ff $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 
 # ECO
+set macro_output_buffer sky130_fd_sc_hd__buf_4
 # Shift-mode hold misses get delay cells on their data pins (flow/shift_hold.tcl), one per pass.
 set shift_hold_cell sky130_fd_sc_hd__dlygate4sd1_1
 set shift_hold_passes 4
