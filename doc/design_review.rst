@@ -82,8 +82,10 @@ yet.
      - One west-fed core clock trunk through the macro row reaches about 4.0 ns
        of insertion against the 3.5 ns cap.
      - serious
-     - A root multiplexer at mid-height in the west channel, one trunk of
-       ``clkbuf_16`` stages in each band, and the clock gates as rib drivers.
+     - A root multiplexer at mid-height in the west channel and a trunk in
+       each band. Up to r22 the trunks were ``clkbuf_16`` stages with the
+       clock gates as rib drivers; from r23 they are repeated by inverters
+       down to the taps, with the clock gates' copies as leaves (C1 to C5).
        The trunk and spine wires take three times the minimum spacing.
      - ``scripts/clock_report.tcl``: 4.100 ns and 0.555 ns routed and extracted
        (r13), 4.017 ns and 0.546 ns with the spacing rule (r14); spine
@@ -92,10 +94,11 @@ yet.
        ``clkbuf_16`` balance buffers; the rise since r17 comes from two
        ``buf_16`` repeaters that ``repair_clock_nets`` puts on each 2.6 mm
        trunk, which keep its slew under the limit
-       (``runs/r21_closure.rst``). 4.404 ns and 0.554 ns in r22, the run of record, with an
-       inner and an outer spine per half band. Still missed and listed as
-       pending
-       (``runs/r16_core_trunk.rst``, ``runs/r20_clean_signoff.rst``)
+       (``runs/r21_closure.rst``). 4.404 ns and 0.554 ns in r22, with an
+       inner and an outer spine per half band (``runs/r16_core_trunk.rst``,
+       ``runs/r20_clean_signoff.rst``). Met in r23, the run of record, with
+       the inverter-repeated tree of C1 to C5: 3.102 ns and 0.666 ns
+       (``runs/r23_core_tree.rst``)
    * - D8
      - ``set_max_delay -datapath_only`` is not an OpenSTA option.
      - minor
@@ -121,8 +124,8 @@ yet.
        the first ECO round.
      - ``scripts/clock_report.tcl``: 0.765 ns early routed in r13 (balanced on
        LEF wire figures), 0.222 ns late routed in r14 with the fitted wire model,
-       0.247 ns early in r20, 0.087 ns early in r22, the run of record (limit
-       0.3)
+       0.247 ns early in r20, 0.087 ns early in r22, 0.002 ns late in r23, the
+       run of record (limit 0.3)
    * - D11
      - The lane-to-snapshot latency had no stated reference, so the 20-reset
        test could not be judged.

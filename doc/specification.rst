@@ -562,26 +562,26 @@ The choices follow from the ss Liberty and the clock wire of the fitted model
   100 um as a failure and prints the stages of the latest gated, the latest
   ungated and the earliest sink.
 
-At the clock tree stage of the final settings, the estimate on the placement of
-r22's netlist gives 3.304 ns of insertion and 0.647 ns of skew (latest path
-below, including the 5% derate):
+At r23's clock tree stage the placement estimate gives 3.294 ns of insertion
+and 0.637 ns of skew. The latest path, with the 5% derate:
 
 =========================== ========== ========== ==========
 stage                       cell (ns)  wire (ns)  arrival (ns)
 =========================== ========== ========== ==========
 root multiplexer            0.354      0.000      0.382
-band driver                 0.575      0.073      1.030
-trunk repeater              0.488      0.055      1.573
-spine driver (west, outer)  0.455      0.105      2.133
-spine repeater              0.364      0.003      2.500
-tap                         0.311      0.005      2.816
-clock gate copy             0.488      0.001      3.304
+band driver                 0.577      0.073      1.032
+trunk repeater              0.488      0.055      1.575
+spine driver (west, outer)  0.455      0.105      2.135
+spine repeater              0.364      0.003      2.501
+tap                         0.310      0.005      2.815
+clock gate copy             0.478      0.000      3.294
 =========================== ========== ========== ==========
 
-The placement estimate is pessimistic for this tree: a trial with 12 registers
-per gate copy came out at 3.321 ns estimated and 3.140 ns routed and extracted.
-The trial runs and the routed figures of the run of record are in
-``runs/r23_core_tree.rst``.
+The placement estimate is pessimistic for this tree. Routed and extracted, r23's
+final layout has 3.102 ns of insertion and 0.666 ns of skew at ss. The
+lone-register leaves of the sparse regions, a ``clkbuf_8`` for one or two
+registers, are the earliest sinks and set the skew. The trials and the stage
+listings are in ``runs/r23_core_tree.rst``.
 
 In ``shift`` mode ``scan_clk`` reaches every domain through its root
 multiplexer, and the lane trees are shallower than the core tree. Delay cells
@@ -670,6 +670,21 @@ unchanged cells; freeing the unchanged cells within 10 um of them moved 2,862
 cells, rerouted 741 nets and left -1.001 ns (a trial of r21), so it is not
 used. Each round's routing of its changed nets can leave a new worst path or
 slew, which the next round repairs.
+
+Repair leaves a macro output over its capacitance limit alone, so such a pin
+gets a ``buf_4`` at its edge that takes the net's loads (r23:
+``u_refbins.macro/dout0[2]`` at 40.9 fF against 27.6 fF through all three
+rounds). A met1 side-area antenna violation is not mended by diodes, so what
+the diode rounds leave takes a jumper to a higher layer.
+
+The long legalizer moves were traced on a trial of the first round: every new
+cell that moved more than 100 um (37 cells, 230 to 242 um) was a long-wire
+buffer that ``repair_design`` put on a net crossing the macro row, on its
+Steiner tree over an SRAM, where there are no rows. Holding those nets from
+repair in a replay of that round moved no new cell more than 19 um and routed
++0.189 ns against +0.300 ns planned, where the round itself routed -0.119 ns
+against +0.225 ns. This was tried on one round only and is not in the flow
+(``runs/r23_core_tree.rst``).
 
 Power
 -----

@@ -35,6 +35,7 @@ r19   05277b7     ECO, stopped     -5.788    -9.680     +0.031    2         0   
 r20   0e27c2a     GDS, sign-off    -0.180    -2.245     +0.053    1         0     see record     ``r20_clean_signoff.rst``
 r21   a4c6a20+    GDS, sign-off    +0.174    0.000      +0.065    1         0     see record     ``r21_closure.rst``
 r22   41de5d1     GDS, sign-off    +0.174    0.000      +0.065    1         0     see record     ``r22_clean_signoff.rst``
+r23   aead571     GDS, sign-off    +0.239    0.000      +0.067    1         0     see record     ``r23_core_tree.rst``
 ===== =========== ================ ========= ========== ========= ========= ===== ============== ===========================
 
 r01, r02 and r05 were built with ``TAPS_PER_BRANCH`` = 4, the others with 3.

@@ -6,67 +6,71 @@ residual on four 8b/10b lanes, captures 1,024 samples of each stream into four
 SRAM banks, splits both into 64 subbands with a polyphase filter and a
 streaming FFT, updates a normalized LMS estimate of the leakage in each bin,
 and fits eight complex tap weights that it loads into the canceller's DAC bank.
-It is one flat block in sky130hd at 82 MHz, with about 41,500 standard cells and
+It is one flat block in sky130hd at 82 MHz, with about 41,700 standard cells and
 seven SRAM macros in a 4:1 strip.
 
-![units of the r22 layout](runs/r22_units.png)
+![units of the r23 layout](runs/r23_units.png)
 
-*Run r22's finished layout (4,575 x 1,160 um): standard cells coloured by unit, the seven SRAMs named, the core clock trunks in black.*
+*Run r23's finished layout (4,575 x 1,160 um): standard cells coloured by unit, the seven SRAMs named, the core clock trunks, spines and taps in black.*
 
 ## Status
 
-**Not signed off. Release 1.0 is commit 41de5d1, not signed off.** r22 is the
-run of record: `make signoff` in a fresh clone of commit 41de5d1, end to end
-without a stop (`runs/r22_clean_signoff.rst`). Its verdict is `SIGNOFF OPEN`
-with 28 checks passed and `goals` open under its pending row; no check
-failed. `runs/signoff.csv` holds its figures.
+**Not signed off.** r23 is the run of record: `make signoff` in a fresh clone
+of commit aead571, end to end without a stop (`runs/r23_core_tree.rst`). Its
+verdict is `SIGNOFF FAIL` with 25 checks passed, `antenna`, `clocks` and
+`electrical` failed and `goals` open under its pending row. `runs/signoff.csv`
+holds its figures.
 
-Closed in r22 (each was open after r20):
+Closed in r23:
 
-- setup at ss: +0.174 ns (r20 -0.180 ns). The ECO routes only the nets it
-  changes, times them on the placement estimate under the extraction, aims for
-  0.3 ns of margin and runs three rounds;
-- `shift` hold: +0.052 ns at ff, +0.116 ns at tt, +0.373 ns at ss (r20
-  -0.286 ns). Delay cells go on the synchronizer inputs that miss, listed by a
-  `shift`-mode session before each ECO round;
-- electrical: no slew, capacitance or fanout miss at any corner (r20: 36
-  slews). Each half band has an inner and an outer clock spine from the
-  centre, and the ECO upsizes drivers whose extracted slew stays over the
-  limit.
+- the core clock's insertion: 3.102 ns against the 3.5 ns cap, skew 0.666 ns
+  against 0.7 ns (r22: 4.404 / 0.554 ns). The tree is built down to its
+  leaves by `flow/clock_trunk.py` with inverter repeaters, inverting taps,
+  clock gate copies as leaves and no balance buffers, and a parity check stops
+  it on an odd inverter count.
 
-Open, each in `signoff/pending` with its figure and cause:
+Failed in r23, each new against r22, and each with a fix in commit b5076f1
+that no whole run has proven yet:
 
-- the core clock's insertion, 4.404 ns against 3.5 ns, skew 0.554 ns against
-  0.7 ns (`scripts/clock_report.tcl`): three trunks missed by about 0.5 ns, and
-  the 2.6 mm trunk needs its two repeaters for its slew;
-- the die, 5.31 mm2 against the 5.08 mm2 goal: one row of SRAMs with the bin
-  update's crossings cannot reach it (three outline attempts).
+- `clocks`: two lane 0 registers on the lane tree's first-level net pass
+  159.87 ps at tt (limit 150). The core leaves' span had been set through the
+  tree builder's cluster setting, which reclustered the lane trees;
+- `electrical`: `u_refbins.macro/dout0[2]` drives 40.9 fF (limit 27.6) on a
+  net routed round the macro's keep-out, which repair leaves alone;
+- `antenna`: one met1 side-area ratio of 414 against 400, which three diodes
+  did not mend.
+
+Open, in `signoff/pending`: the die, 5.31 mm2 against the 5.08 mm2 goal (one
+row of SRAMs with the bin update's crossings cannot reach it after three
+outline attempts).
 
 ## Targets
 
-Figures are from r22 (commit 41de5d1), its sign-off run and own checks on the
+Figures are from r23 (commit aead571), its sign-off run and own checks on the
 final layout, unless the row says otherwise.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| iteration, last captured sample to `tap_load` | 5,400 cycles | 4,295 cycles at 3 taps per branch | bench `workload`, r22 |
-| latency spread over 20 resets | 12.195 ns | 10.792 ns, RTL and final netlist (`runs/latency_results.rst`) | r22 |
-| setup, `func` | 0 ns | +0.174 ns at ss (bin update), +4.346 ns at tt | r22 |
-| hold, `func` | 0 ns | +0.065 ns at ff | r22 |
-| hold, `shift` | 0 ns | +0.052 ns at ff, +0.373 ns at ss | r22 |
-| `core_clk` insertion / skew | 3.5 / 0.7 ns | 4.404 / 0.554 ns | r22 |
-| lane trees insertion / skew | 3.0 / 0.5 ns | at most 2.046 / 0.369 ns | r22 |
-| `axi_clk` balance to `core_clk` | 0.3 ns | 0.087 ns ahead | r22 |
-| Gray pointers, launch to first synchronizer flop | 6.0 ns | at most 2.479 ns ss (`runs/gray_bus_report.txt`) | r22 |
-| Gray pointer bit-to-bit spread | 2.0 ns | at most 0.260 ns ss | r22 |
-| elastic storage to core read register | 10 ns | at most 3.547 ns ss | r22 |
-| slew, capacitance, fanout | 0.75 ns and the Liberty limits | no miss at ss, tt or ff | r22 sign-off run |
-| scan chains, 0011 flush | 8 chains | 8 chains, 7,894 flops, pass on the final netlist | r22 |
-| control outputs known after reset | no X | pass on the final netlist | r22 |
-| static IR drop per rail | 3% | 0.85% (VGND), 0.54% (VPWR) | r22 sign-off run |
-| utilization, outline | 46%, 4:1 | 47.1%, core 4,554 x 1,137 um (4.0:1) | r22 |
-| die, outline goal | 5.08 mm2 | 5.305 mm2 (4,575 x 1,160 um) | r22 |
-| standard cells (estimate) | about 38,000 | 41,701 after synthesis at 3 taps per branch | r22 |
+| iteration, last captured sample to `tap_load` | 5,400 cycles | 4,295 cycles at 3 taps per branch | bench `workload`, r23 |
+| latency spread over 20 resets | 12.195 ns | 10.792 ns, RTL and final netlist (`runs/latency_results.rst`) | r23 |
+| setup, `func` | 0 ns | +0.239 ns at ss (bin update), +4.472 ns at tt | r23 |
+| hold, `func` | 0 ns | +0.067 ns at ff | r23 |
+| hold, `shift` | 0 ns | +0.056 ns at ff, +0.314 ns at ss | r23 |
+| `core_clk` insertion / skew | 3.5 / 0.7 ns | 3.102 / 0.666 ns | r23 |
+| lane trees insertion / skew | 3.0 / 0.5 ns | at most 2.061 / 0.379 ns | r23 |
+| `axi_clk` balance to `core_clk` | 0.3 ns | 0.002 ns behind | r23 |
+| clock pin slew at tt | 150 ps | 159.87 ps on two lane 0 registers (**miss**) | r23 sign-off run |
+| Gray pointers, launch to first synchronizer flop | 6.0 ns | at most 1.584 ns ss (`runs/gray_bus_report.txt`) | r23 |
+| Gray pointer bit-to-bit spread | 2.0 ns | at most 0.324 ns ss | r23 |
+| elastic storage to core read register | 10 ns | at most 3.519 ns ss | r23 |
+| slew, capacitance, fanout | 0.75 ns and the Liberty limits | one capacitance miss, `u_refbins.macro/dout0[2]` 40.9 fF against 27.6 (**miss**) | r23 sign-off run |
+| antenna ratios | the PDK's | one met1 side-area ratio 414 against 400 (**miss**) | r23 sign-off run |
+| scan chains, 0011 flush | 8 chains | 8 chains, 7,894 flops, pass on the final netlist | r23 |
+| control outputs known after reset | no X | pass on the final netlist | r23 |
+| static IR drop per rail | 3% | 0.85% (VGND), 0.54% (VPWR) | r23 sign-off run |
+| utilization, outline | 46%, 4:1 | 47.1%, core 4,554 x 1,137 um (4.0:1) | r23 |
+| die, outline goal | 5.08 mm2 | 5.305 mm2 (4,575 x 1,160 um) | r23 |
+| standard cells (estimate) | about 38,000 | 41,701 after synthesis at 3 taps per branch | r23 |
 
 Timing figures that include an SRAM arc rest on the typical-only SRAM model and
 are estimates. Runs and their records are in `runs/runs.rst`.
@@ -74,7 +78,7 @@ are estimates. Runs and their records are in `runs/runs.rst`.
 ## Release 1.0
 
 Release 1.0 is commit 41de5d1, the commit whose clean `make signoff` (r22)
-gave the figures above. It is **not signed off**: r22's verdict is `SIGNOFF
+gave the figures of `runs/r22_clean_signoff.rst`. It is **not signed off**: r22's verdict is `SIGNOFF
 OPEN`, not `SIGNOFF PASS`. The misses that stand:
 
 - die area 5,305,443 um2 against the 5,080,000 um2 goal. Cause: the macro row
@@ -92,6 +96,26 @@ its pending row in the normal run, counts as a failure (`runs/r22_clean_signoff.
 The hand-off views (`make handoff`) and the integration notes
 (`doc/integration.rst`) are from this layout.
 
+## Release 1.1
+
+Release 1.1 is commit aead571, the commit whose clean `make signoff` (r23)
+gave the figures above. It is **not signed off**: r23's verdict is `SIGNOFF
+FAIL`. It brings the core clock within the chip's 3.5 ns insertion budget
+(3.102 ns at ss), and it fails three checks that release 1.0 passed:
+
+- clock pin slew at tt, 159.87 ps on two lane 0 registers (limit 150 ps);
+- capacitance on `u_refbins.macro/dout0[2]`, 40.9 fF (limit 27.6 fF);
+- one antenna ratio on `bank_write_address[10]`, 414 (limit 400).
+
+The die-area goal stays open (5.305 mm2 against 5.08 mm2).
+`signoff run signoff/hebe.toml --release` on the same final layout gave
+`SIGNOFF FAIL` with 25 passed and `antenna`, `clocks`, `electrical`, `goals`
+and `record` failed; the record compared against r22's figures, the ones
+committed at aead571 (`runs/r23_core_tree.rst`). Commit b5076f1 carries a fix
+for each of the three misses, which no whole run has proven yet. Tags are not
+kept. The hand-off views (`make handoff`) and the integration notes'
+insertion table are from this layout.
+
 ## RTL freeze
 
 The RTL has been frozen since commit b9e5af6. After the freeze declared at
@@ -99,11 +123,11 @@ commit 555ac40, two changes were made, each with r13's timing report as its
 reason: register reads start the read multiplexer from a core register, one
 cycle later than before, and the memory read multiplexer is selected by a core
 register that holds the accepted request's region. The bench, coverage and
-mutants pass on it in r22's sign-off run.
+mutants pass on it in r23's sign-off run.
 
 | figure | value | source |
 |---|---|---|
-| standard cells after synthesis | 41,701 cells | synthesis report, r22 |
+| standard cells after synthesis | 41,701 cells | synthesis report, r23 |
 | standard cells as placed (scan flops and taps in, before repair) | 427,954 um2 | floorplan report, r17 |
 | macros | 1,804,117 um2 | seven SRAMs |
 | core at 46% utilization and 4:1, from the placed cells | 4,457 x 1,114 um (4.97 mm2); die 4,477 x 1,134 um (5.08 mm2) | floorplan report |
@@ -144,7 +168,7 @@ KLayout with its Python module, Python 3 and the sky130A PDK with
 | `make route` | clock trees, global and detailed routing |
 | `make eco` | three ECO rounds on the routed database's extraction, with the `shift` hold cells and the antenna diodes |
 | `make finish` | fill, final database, netlist, extraction and GDS |
-| `make own-checks` | the project's own checks on the final layout: clock, Gray-bus and release-path reports, floorplan, scan flush, four-state run |
+| `make own-checks` | the project's own checks on the final layout: clock report, clock parity and its self-test, Gray-bus and release-path reports, floorplan, scan flush, four-state run |
 | `make signoff` | every stage as its keys demand, the whole `signoff run signoff/hebe.toml`, then `make own-checks` (the stages of r12 and r13 took about two and a half hours from synthesis to the end of the sign-off run) |
 | `make handoff` | the hand-off views from the final database into `build/handoff` (GDS, abstract LEF, netlists, SPEF at three RC corners, self-contained SDC per mode and corner, timing models), each checked |
 | `make gray-bus-report` | `runs/gray_bus_report.txt` from the final layout at ss and ff |
