@@ -674,8 +674,11 @@ slew, which the next round repairs.
 Repair leaves a macro output over its capacitance limit alone, so such a pin
 gets a ``buf_4`` at its edge that takes the net's loads (r23:
 ``u_refbins.macro/dout0[2]`` at 40.9 fF against 27.6 fF through all three
-rounds). A met1 side-area antenna violation is not mended by diodes, so what
-the diode rounds leave takes a jumper to a higher layer.
+rounds). A met1 side-area antenna violation is not mended by diodes, and
+``repair_antennas -jumper_only`` put in no jumper for r23's, so each gate that
+misses on a round's input database takes the next size of its cell, whose
+larger input gate lowers the ratio (``mux2_1`` to ``mux2_2``: 414 to about
+328 against 400).
 
 The long legalizer moves were traced on a trial of the first round: every new
 cell that moved more than 100 um (37 cells, 230 to 242 um) was a long-wire

@@ -236,6 +236,42 @@ foreach cell [dict keys $drivers] {
 }
 puts "eco: $upsized drivers upsized for extracted slew"
 
+# GATES UNDER ANTENNA MISSES
+# A side-area violation on met1 outlasts any number of diodes, and repair_antennas -jumper_only put in
+# no jumper for it: in r23 bank_write_address[10] kept a ratio of 414 against 400 at _37333_/A0
+# (mux2_1) from the first round to the last. The ratio is taken over the gate's area, so each gate that misses on the input database
+# takes the next size of its cell with a larger input gate (mux2_2: 0.159 against 0.126 um2).
+check_antennas -report_file $reports/eco${round_number}_antennas_before.rpt
+set antenna_gates {}
+set pin ""
+foreach line [split [exec cat $reports/eco${round_number}_antennas_before.rpt] "\n"] {
+    if {[regexp {^\s*Pin:\s+(\S+)/\S+\s+\((\S+)\)} $line -> name master]} {
+        set pin [list $name $master]
+    } elseif {$pin ne "" && [string match "*VIOLATED*" $line]} {
+        dict set antenna_gates {*}$pin
+    }
+}
+set resized_gates 0
+dict for {name master} $antenna_gates {
+    if {![regexp {^(.*)_([0-9]+)$} $master -> family size]} {
+        continue
+    }
+    set next ""
+    foreach cell [get_lib_cells */${family}_*] {
+        set other [get_name $cell]
+        if {[regexp {_([0-9]+)$} $other -> other_size] && $other_size > $size && [usable $other]
+            && ($next eq "" || $other_size < [lindex $next 0])} {
+            set next [list $other_size $cell]
+        }
+    }
+    if {$next ne ""} {
+        replace_cell [get_cells $name] [lindex $next 1]
+        puts "eco: $name $master to ${family}_[lindex $next 0] for an antenna ratio"
+        incr resized_gates
+    }
+}
+puts "eco: [dict size $antenna_gates] gates under antenna misses, $resized_gates resized"
+
 # MACRO OUTPUTS
 # Repair leaves a macro output over its capacitance limit alone: u_refbins.macro/dout0[2] carried
 # 40.9 fF (limit 27.6) through all three rounds of r23 on a 30 um net that the router took round
@@ -343,13 +379,6 @@ for {set round 0} {$round < $route_antenna_rounds} {incr round} {
     route_eco
 }
 puts "eco antenna repair: $round rounds"
-
-# A side-area violation on met1 outlasts any number of diodes (r23: bank_write_address[10], ratio 414
-# against 400, one diode in each of three rounds), so what is left takes a jumper to a higher layer.
-if {[repair_antennas $diode_cell -iterations 1 -ratio_margin 30 -jumper_only]} {
-    route_eco
-    puts "eco: jumpers on the nets that diodes did not mend"
-}
 check_antennas -report_file $reports/eco${round_number}_antennas.rpt
 global_connect
 write_db $build/$eco_out.odb
