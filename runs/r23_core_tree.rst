@@ -50,9 +50,14 @@ All three failures are new against r22, and none is in the core clock tree:
 Commit b5076f1 has a fix for each: the lane and AXI trees keep 80 um
 clusters under a setting of their own, a macro output over its capacitance
 limit gets a buffer at its edge in the ECO, and what the diode rounds leave
-takes a jumper. A replay of r23's last ECO round on t23b's database (below)
-with the new ECO script buffered the macro output. The fixes are not proven
-by a whole run here.
+was to take a jumper. A replay of r23's last ECO round on t23b's database with
+that ECO script buffered the macro output, but ``repair_antennas
+-jumper_only`` put in no jumper and the antenna miss stayed. Commit a9ceccd
+replaces the jumper step: each gate under an antenna miss on a round's input
+database takes the next size of its cell (``mux2_1`` to ``mux2_2``, whose input
+gate area of 0.159 um2 against 0.126 brings the ratio to about 328). That
+step was tried on r23's round 3 input up to the resize, not through routing.
+The fixes are not proven by a whole run here.
 
 Own checks on the final database (``make own-checks``): ``clock_report``
 PASS (``core_clk`` 3.102 ns insertion, 0.666 ns skew, lanes at most
@@ -276,8 +281,8 @@ signoff``.
 Checks run beside it
 --------------------
 
-- The new ECO script on a copy of t23b's last ECO round input (5_5_eco.odb
-  and its extraction): the macro output step buffered
-  ``u_refbins.macro/dout0[2]``. Whether the jumper step clears the antenna was
-  not seen before this record was written.
+- b5076f1's ECO script on a copy of t23b's last ECO round input (5_5_eco.odb
+  and its extraction), run to the end: the macro output step buffered
+  ``u_refbins.macro/dout0[2]``; the jumper step found the antenna violation,
+  put in nothing, and the final check still listed it.
 - ``.ci/run`` was not run for this commit.

@@ -29,7 +29,7 @@ Closed in r23:
   clock gate copies as leaves and no balance buffers, and a parity check stops
   it on an odd inverter count.
 
-Failed in r23, each new against r22, and each with a fix in commit b5076f1
+Failed in r23, each new against r22, and each with a fix in commits b5076f1 and a9ceccd
 that no whole run has proven yet:
 
 - `clocks`: two lane 0 registers on the lane tree's first-level net pass
@@ -38,7 +38,7 @@ that no whole run has proven yet:
 - `electrical`: `u_refbins.macro/dout0[2]` drives 40.9 fF (limit 27.6) on a
   net routed round the macro's keep-out, which repair leaves alone;
 - `antenna`: one met1 side-area ratio of 414 against 400, which three diodes
-  did not mend.
+  did not mend; the gate now takes its next size, with a larger input gate.
 
 Open, in `signoff/pending`: the die, 5.31 mm2 against the 5.08 mm2 goal (one
 row of SRAMs with the bin update's crossings cannot reach it after three
@@ -111,8 +111,8 @@ The die-area goal stays open (5.305 mm2 against 5.08 mm2).
 `signoff run signoff/hebe.toml --release` on the same final layout gave
 `SIGNOFF FAIL` with 25 passed and `antenna`, `clocks`, `electrical`, `goals`
 and `record` failed; the record compared against r22's figures, the ones
-committed at aead571 (`runs/r23_core_tree.rst`). Commit b5076f1 carries a fix
-for each of the three misses, which no whole run has proven yet. Tags are not
+committed at aead571 (`runs/r23_core_tree.rst`). Commits b5076f1 and a9ceccd carry
+a fix for each of the three misses, which no whole run has proven yet. Tags are not
 kept. The hand-off views (`make handoff`) and the integration notes'
 insertion table are from this layout.
 
