@@ -44,6 +44,14 @@ Open, in `signoff/pending`: the die, 5.31 mm2 against the 5.08 mm2 goal (one
 row of SRAMs with the bin update's crossings cannot reach it after three
 outline attempts).
 
+r24 ran the fixes (`runs/r24_miss_fixes.rst`): `make signoff` from a fresh
+clone of b5076f1, fast-forwarded to a9ceccd before its ECO stage, so not a
+clean run of one commit. It gave `SIGNOFF FAIL` with 27 passed: `antenna`,
+`clocks` and capacitance now pass, and `electrical` fails on a new slew miss,
+five pins of one path at 0.88 ns against 0.75 ns at ss, which the last ECO
+round's routing left. `core_clk` was 3.104 ns and 0.643 ns there, and setup
++0.312 ns.
+
 ## Targets
 
 Figures are from r23 (commit aead571), its sign-off run and own checks on the
