@@ -156,6 +156,48 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# SLEWS THAT REPAIR LEAVES
+# repair_design sizes and buffers on its own wire estimates, so a routed net whose extracted slew is
+# over the limit can keep its driver when the estimate is under it: crossing_buffer_69's net passed
+# 0.77 ns through both rounds of r20 (limit 0.75), and in r24's last round repair took _43131_ from
+# a32oi_2 to a32oi_4 for a 0.92 ns extracted slew, which its estimate then passed and its routed
+# net left at 0.78. The signal drivers with a pin over the limit less the margin are therefore listed
+# on the input's extraction before repair, and again after it; each listed driver takes the largest
+# size of its cell that may be used.
+proc usable {name} {
+    global dont_use repair_dont_use
+    foreach pattern [concat $dont_use $repair_dont_use] {
+        if {[string match $pattern $name]} {
+            return 0
+        }
+    }
+    return 1
+}
+set slew_limit [expr {0.75 * (1 - $eco_slew_margin / 100.0)}]
+# Adds each signal driver of a net with a pin over slew_limit to the dict driver_pins (cell -> pins).
+proc list_slew_drivers {} {
+    global slew_limit driver_pins
+    foreach pin [get_pins -hierarchical *] {
+        set slew [get_property $pin slew_max]
+        if {$slew eq "" || $slew <= $slew_limit} {
+            continue
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} {
+            continue
+        }
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            set iterm [sta::sta_to_db_pin $driver]
+            if {$iterm ne "NULL" && $iterm ne "" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+                dict set driver_pins [get_full_name [get_cells -of_objects $driver]] [get_full_name $driver] 1
+            }
+        }
+    }
+}
+set driver_pins {}
+list_slew_drivers
+puts "eco: [dict size $driver_pins] drivers over the slew limit on the extraction"
+
 # REPAIR
 remove_fillers
 global_route -start_incremental
@@ -183,40 +225,13 @@ repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $max_wire_length
 repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $hold_margin -repair_tns 100
 set_case_analysis 0 [get_ports scan_en]
 
-# SLEWS THAT REPAIR LEAVES
-# repair_design sizes and buffers on its own wire estimates, so a routed net whose extracted slew is
-# over the limit can keep its driver when the estimate is under it: crossing_buffer_69's net passed
-# 0.77 ns through both rounds of r20 (limit 0.75). Each signal
-# driver with a pin over the limit less the margin takes the largest size of its cell that may be used.
-proc usable {name} {
-    global dont_use repair_dont_use
-    foreach pattern [concat $dont_use $repair_dont_use] {
-        if {[string match $pattern $name]} {
-            return 0
-        }
-    }
-    return 1
-}
-set slew_limit [expr {0.75 * (1 - $eco_slew_margin / 100.0)}]
-set drivers {}
-foreach pin [get_pins -hierarchical *] {
-    set slew [get_property $pin slew_max]
-    if {$slew eq "" || $slew <= $slew_limit} {
-        continue
-    }
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net eq ""} {
-        continue
-    }
-    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-        set iterm [sta::sta_to_db_pin $driver]
-        if {$iterm ne "NULL" && $iterm ne "" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
-            dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
-        }
-    }
-}
+list_slew_drivers
 set upsized 0
-foreach cell [dict keys $drivers] {
+set unsized {}
+foreach cell [dict keys $driver_pins] {
+    if {[get_cells -quiet $cell] eq ""} {
+        continue
+    }
     set master [get_property [get_cells $cell] ref_name]
     if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} $master -> family size]} {
         continue
@@ -232,9 +247,32 @@ foreach cell [dict keys $drivers] {
         replace_cell [get_cells $cell] [lindex [get_lib_cells */${family}_$best] 0]
         puts "eco: $cell $master to ${family}_$best for slew"
         incr upsized
+    } elseif {![regexp {__(buf|clkbuf|inv|clkinv)$} $family]} {
+        lappend unsized $cell
     }
 }
 puts "eco: $upsized drivers upsized for extracted slew"
+
+# A logic driver already at its largest size gets a buffer at its output that takes the net's loads.
+# _64846_ (a21oi_4, the largest a21oi) drove 80 fF to wire615 at 0.88 ns of slew from r24's routed
+# database to its end, and repair_design left it alone in all three rounds.
+set slew_buffers 0
+foreach cell $unsized {
+    foreach pin [dict keys [dict get $driver_pins $cell]] {
+        set iterm [sta::sta_to_db_pin [get_pins $pin]]
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+            continue
+        }
+        set loads [lsearch -all -inline -not -exact [$net getITerms] $iterm]
+        set box [$iterm getBBox]
+        set name slew_buffer_${round_number}_$slew_buffers
+        buffer_loads $loads $eco_slew_buffer $name [list [$box xMin] [$box yMin]]
+        puts "eco: $pin ([get_property [get_cells $cell] ref_name]) buffered by $name for slew"
+        incr slew_buffers
+    }
+}
+puts "eco: $slew_buffers drivers at their largest size buffered for extracted slew"
 
 # GATES UNDER ANTENNA MISSES
 # A side-area violation on met1 outlasts any number of diodes, and repair_antennas -jumper_only put in

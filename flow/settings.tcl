@@ -150,6 +150,7 @@ set eco_setup_margin 0.3
 # has not converged by this many is redone from scratch.
 set eco_incremental_iterations 16
 set eco_slew_margin 5                ;# percent below the 0.75 ns limit for the drivers left after repair
+set eco_slew_buffer sky130_fd_sc_hd__buf_8   ;# after a driver that has no larger size
 
 # FINISHING
 set fill_cells {
