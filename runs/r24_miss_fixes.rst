@@ -43,12 +43,30 @@ What the fixes did
 The new miss
 ------------
 
-Five pins of one path miss the 0.75 ns slew limit at ss: an ``a21oi_4``
-(``_64846_``) drives a ``buf_6`` (``wire615``) about 100 um away in the south
-band beside bank0 and bank1, and both pass 0.88 ns. The last ECO round's slew
-step saw no driver over 95% of the limit on its input, so the miss came from
-that round's routing of its 21 changed nets, which no later round repairs. The
-cause was not traced further.
+Five pins on two nets miss the 0.75 ns slew limit at ss. An earlier version
+of this record gave them as one path left by the last round's routing; the
+trace below, made afterwards in sessions on r24's databases, corrects that.
+
+- ``_64846_`` (``a21oi_4``) drives ``wire615`` (``buf_6``) about 95 um away
+  in the south band beside bank0 and bank1, on net ``_00058_`` with 75 fF of
+  routed wire (``_64846_/Y`` 0.88 ns, ``wire615/A`` 0.88 ns). The net was
+  over the limit on the routed database already (0.89 ns on round 1's
+  input) and stayed so through all three rounds. ``repair_design`` on round
+  3's input and extraction, replayed with the round's settings, repaired ten
+  other nets and left this one at 0.88 ns; the slew step had no larger
+  ``a21oi`` to take.
+- ``_43131_`` drives ``_43132_/B`` and ``_65251_/A3`` on net ``_13537_``
+  (57 fF). It was ``a32oi_2`` at 0.92 ns on round 3's input; the round's
+  repair took it to ``a32oi_4``, whose estimate passed, and the routed net
+  came out at 0.78 ns on the flow's extraction.
+
+Commit d408001 lists the drivers over 95% of the limit on each round's input
+extraction before repair as well as after it, and a logic driver at its
+cell's largest size gets a ``buf_8`` at its output that takes the net's
+loads. Replayed on r24's round 3 input, the round upsized four drivers and
+buffered three (``_43131_``, ``_49654_``, ``_64846_``); on the flow's
+extraction of its output no pin was over the slew or capacitance limit,
+setup was +0.310 ns at ss and hold +0.195 ns at ss and +0.068 ns at ff.
 
 ECO and timing
 --------------

@@ -47,9 +47,11 @@ outline attempts).
 r24 ran the fixes (`runs/r24_miss_fixes.rst`): `make signoff` from a fresh
 clone of b5076f1, fast-forwarded to a9ceccd before its ECO stage, so not a
 clean run of one commit. It gave `SIGNOFF FAIL` with 27 passed: `antenna`,
-`clocks` and capacitance now pass, and `electrical` fails on a new slew miss,
-five pins of one path at 0.88 ns against 0.75 ns at ss, which the last ECO
-round's routing left. `core_clk` was 3.104 ns and 0.643 ns there, and setup
+`clocks` and capacitance now pass, and `electrical` fails on five pins of two
+nets at up to 0.88 ns against 0.75 ns at ss: one `a21oi_4` over the limit from
+the routed database on, which repair left alone, and one `a32oi_4` whose
+estimate passed in the last ECO round and whose route did not. Commit d408001
+repairs both in a replay of that round. `core_clk` was 3.104 ns and 0.643 ns there, and setup
 +0.312 ns.
 
 ## Targets
