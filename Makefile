@@ -192,23 +192,32 @@ $(STAMPS)/route.%: $(STAMPS)/groute.$(ROUTE_KEY)
 
 # The ECO repairs on the routed database's own extraction, made in a session of its own, in three
 # rounds: each judges the antenna diodes and the routes of the round before. Before each round, a session in shift
-# mode lists the delay cells that hold in shift needs on the same extraction.
+# mode lists the delay cells that hold in shift needs on the same extraction. Up to three electrical
+# rounds follow on 5_6_eco itself, each on its own extraction, until one finds nothing to mend (exit 4).
 $(STAMPS)/eco.%: $(STAMPS)/route.$(ROUTE_KEY)
 	rm -f $(FLOW_BUILD)/reports/eco_retry_*.txt
-	for round in 1 2 3; do \
-	    input=$$(echo 5_route 5_4_eco 5_5_eco | cut -d' ' -f$$round); \
-	    output=$$(echo 5_4_eco 5_5_eco 5_6_eco | cut -d' ' -f$$round); \
-	    DATABASE=$(FLOW_BUILD)/$$input.odb TAG=$${output}_before $(OPENROAD) flow/extract.tcl \
+	for round in 1 2 3 4 5 6; do \
+	    if [ $$round -le 3 ]; then \
+	        input=$$(echo 5_route 5_4_eco 5_5_eco | cut -d' ' -f$$round); \
+	        output=$$(echo 5_4_eco 5_5_eco 5_6_eco | cut -d' ' -f$$round); \
+	        tag=$${output}_before; log=$${output}; \
+	    else \
+	        input=5_6_eco; tag=5_6_eco_round$${round}_before; log=5_6_eco_round$${round}; \
+	    fi; \
+	    DATABASE=$(FLOW_BUILD)/$$input.odb TAG=$$tag $(OPENROAD) flow/extract.tcl \
 	        > $(FLOW_BUILD)/logs/5_$${round}_extract.log 2>&1 || exit 1; \
-	    DATABASE=$(FLOW_BUILD)/$$input.odb TAG=$${output}_before ECO_ROUND=$$round $(OPENROAD) flow/shift_hold.tcl \
-	        > $(FLOW_BUILD)/logs/5_$${round}_shift_hold.log 2>&1 || exit 1; \
-	    grep "^shift_hold" $(FLOW_BUILD)/logs/5_$${round}_shift_hold.log; \
+	    if [ $$round -le 3 ]; then \
+	        DATABASE=$(FLOW_BUILD)/$$input.odb TAG=$$tag ECO_ROUND=$$round $(OPENROAD) flow/shift_hold.tcl \
+	            > $(FLOW_BUILD)/logs/5_$${round}_shift_hold.log 2>&1 || exit 1; \
+	        grep "^shift_hold" $(FLOW_BUILD)/logs/5_$${round}_shift_hold.log; \
+	    fi; \
 	    for attempt in 1 2 3 4 5; do \
-	        ECO_ROUND=$$round ECO_LOG=$(FLOW_BUILD)/logs/$${output}.log $(OPENROAD_ROUTE) flow/eco.tcl \
-	            > $(FLOW_BUILD)/logs/$${output}.log 2>&1; \
-	        status=$$?; grep -E "^(ss|ff) |^eco|ERROR" $(FLOW_BUILD)/logs/$${output}.log; \
+	        ECO_ROUND=$$round ECO_LOG=$(FLOW_BUILD)/logs/$$log.log $(OPENROAD_ROUTE) flow/eco.tcl \
+	            > $(FLOW_BUILD)/logs/$$log.log 2>&1; \
+	        status=$$?; grep -E "^(ss|ff) |^eco|ERROR" $(FLOW_BUILD)/logs/$$log.log; \
 	        [ $$status -eq 3 ] || break; \
 	    done; \
+	    [ $$status -eq 4 ] && break; \
 	    [ $$status -eq 0 ] || exit 1; \
 	done
 	touch $@

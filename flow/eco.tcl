@@ -19,9 +19,24 @@ foreach master $sram_masters {
 # nets that round 1 judged without them, and round 3 that of round 2: in the trials of r21 each round's
 # routing of its changed nets left a new worst path or slew (one endpoint at -0.177 ns and a 0.91 ns
 # slew after round 2), and a third round repairs those on their own extraction.
+#
+# Rounds 4 to 6 are electrical rounds on 5_6_eco itself: each routing of changed nets also moves
+# neighbouring wires, and in r25 and in replays of its round 3 the last round left new slew misses
+# (a flop's net rerouted from 23 to 44 fF of wire, 0.61 to 0.94 ns). An electrical round runs
+# neither repair_design nor repair_timing nor the shift hold cells: it mends only what its own
+# extraction shows over a slew, capacitance or antenna limit, so it changes a few nets. A round with
+# nothing to mend writes nothing and exits with code 4, and the flow stops there.
 set round_number [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
-set eco_in [dict get {1 5_route 2 5_4_eco 3 5_5_eco} $round_number]
-set eco_out [dict get {1 5_4_eco 2 5_5_eco 3 5_6_eco} $round_number]
+set electrical_round [expr {$round_number > 3}]
+if {$electrical_round} {
+    set eco_in 5_6_eco
+    set eco_out 5_6_eco
+    set spef_tag 5_6_eco_round${round_number}_before
+} else {
+    set eco_in [dict get {1 5_route 2 5_4_eco 3 5_5_eco} $round_number]
+    set eco_out [dict get {1 5_4_eco 2 5_5_eco 3 5_6_eco} $round_number]
+    set spef_tag ${eco_out}_before
+}
 read_db $build/$eco_in.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
@@ -144,7 +159,7 @@ proc signatures {} {
 # with three resizes and four pin swaps in r20's second round, and the routed result was -0.180.
 estimate_parasitics -placement
 foreach scene {ss ff} {
-    read_spef -corner $scene $build/${eco_out}_before_$scene.spef
+    read_spef -corner $scene $build/${spef_tag}_$scene.spef
 }
 report_slack $reports/eco${round_number}_timing_before.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco${round_number}_electrical_before.txt
@@ -162,8 +177,7 @@ foreach inst [$block getInsts] {
 # 0.77 ns through both rounds of r20 (limit 0.75), and in r24's last round repair took _43131_ from
 # a32oi_2 to a32oi_4 for a 0.92 ns extracted slew, which its estimate then passed and its routed
 # net left at 0.78. The signal drivers with a pin over the limit less the margin are therefore listed
-# on the input's extraction before repair, and again after it; each listed driver takes the largest
-# size of its cell that may be used.
+# on the input's extraction before repair, and again after it, and mended after repair as below.
 proc usable {name} {
     global dont_use repair_dont_use
     foreach pattern [concat $dont_use $repair_dont_use] {
@@ -220,59 +234,114 @@ if {$round_number == 1} {
     puts [format "eco: axi_clk %d delay cells, mean about %.3f ns behind core_clk" $added $offset]
 }
 
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $max_wire_length
-repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $hold_margin -repair_tns 100
-set_case_analysis 0 [get_ports scan_en]
-
-list_slew_drivers
-set upsized 0
-set unsized {}
-foreach cell [dict keys $driver_pins] {
-    if {[get_cells -quiet $cell] eq ""} {
-        continue
-    }
-    set master [get_property [get_cells $cell] ref_name]
-    if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} $master -> family size]} {
-        continue
-    }
-    set best $size
-    foreach candidate [get_lib_cells -quiet */${family}_*] {
-        set name [get_name $candidate]
-        if {[regexp "^${family}_(\[0-9\]+)\$" $name -> other] && $other > $best && [usable $name]} {
-            set best $other
-        }
-    }
-    if {$best > $size} {
-        replace_cell [get_cells $cell] [lindex [get_lib_cells */${family}_$best] 0]
-        puts "eco: $cell $master to ${family}_$best for slew"
-        incr upsized
-    } elseif {![regexp {__(buf|clkbuf|inv|clkinv)$} $family]} {
-        lappend unsized $cell
-    }
+if {!$electrical_round} {
+    unset_case_analysis [get_ports scan_en]
+    repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $max_wire_length
+    repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $hold_margin -repair_tns 100
+    set_case_analysis 0 [get_ports scan_en]
 }
-puts "eco: $upsized drivers upsized for extracted slew"
 
-# A logic driver already at its largest size gets a buffer at its output that takes the net's loads.
-# _64846_ (a21oi_4, the largest a21oi) drove 80 fF to wire615 at 0.88 ns of slew from r24's routed
-# database to its end, and repair_design left it alone in all three rounds.
-set slew_buffers 0
-foreach cell $unsized {
-    foreach pin [dict keys [dict get $driver_pins $cell]] {
-        set iterm [sta::sta_to_db_pin [get_pins $pin]]
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+# Each listed driver takes the smallest larger size of its cell that brings its nets under the limit,
+# as long as its larger input pins keep the nets that drive them under the limit too: in r25's last
+# round five cells taken to their largest size (xnor2_2 to xnor2_4, nor2_2 to nor2_8) loaded their
+# fan-in nets to up to 1.13 ns. A fan-in net is timed here on its extracted wires, but it is routed
+# again when the resized cell moves: _39266_'s net, 0.65 ns with xnor2_4 on its extraction in a replay
+# of that round, came out at 0.96 ns. A fan-in net may therefore reach only eco_fanin_slew, or stay
+# where it was if it was over that already. A logic driver that no size mends keeps its cell and gets a buffer at its output that takes the
+# net's loads; _64846_ (a21oi_4, the largest a21oi) drove 80 fF to wire615 at 0.88 ns from r24's
+# routed database to its end, left alone by repair_design in all three rounds. After each pass the
+# drivers over the limit are listed again, for up to three passes.
+proc nets_slew {cell direction} {
+    set worst 0
+    foreach pin [get_pins -quiet -of_objects [get_cells $cell] -filter "direction == $direction"] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} {
             continue
         }
-        set loads [lsearch -all -inline -not -exact [$net getITerms] $iterm]
-        set box [$iterm getBBox]
-        set name slew_buffer_${round_number}_$slew_buffers
-        buffer_loads $loads $eco_slew_buffer $name [list [$box xMin] [$box yMin]]
-        puts "eco: $pin ([get_property [get_cells $cell] ref_name]) buffered by $name for slew"
-        incr slew_buffers
+        foreach other [get_pins -quiet -of_objects $net] {
+            set slew [get_property $other slew_max]
+            if {$slew ne "" && $slew > $worst} {
+                set worst $slew
+            }
+        }
+    }
+    return $worst
+}
+list_slew_drivers
+set upsized 0
+set slew_buffers 0
+set handled {}
+for {set pass 1} {$pass <= 3} {incr pass} {
+    if {$pass > 1} {
+        set driver_pins {}
+        list_slew_drivers
+    }
+    set fresh 0
+    dict for {cell pins} $driver_pins {
+        if {[dict exists $handled $cell] || [get_cells -quiet $cell] eq ""} {
+            continue
+        }
+        dict set handled $cell 1
+        incr fresh
+        set master [get_property [get_cells $cell] ref_name]
+        if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} $master -> family size]} {
+            continue
+        }
+        set candidates {}
+        foreach candidate [get_lib_cells -quiet */${family}_*] {
+            set name [get_name $candidate]
+            if {[regexp "^${family}_(\[0-9\]+)\$" $name -> other] && $other > $size && [usable $name]} {
+                lappend candidates [list $other $candidate]
+            }
+        }
+        set fanin_limit [expr {max($eco_fanin_slew, [nets_slew $cell input])}]
+        set original [lindex [get_lib_cells */$master] 0]
+        set chosen ""
+        set loadable ""
+        foreach candidate [lsort -integer -index 0 $candidates] {
+            replace_cell [get_cells $cell] [lindex $candidate 1]
+            if {[nets_slew $cell input] > $fanin_limit} {
+                break
+            }
+            set loadable $candidate
+            if {[nets_slew $cell output] <= $slew_limit} {
+                set chosen $candidate
+                break
+            }
+        }
+        if {$chosen ne ""} {
+            replace_cell [get_cells $cell] [lindex $chosen 1]
+            puts "eco: $cell $master to ${family}_[lindex $chosen 0] for slew"
+            incr upsized
+        } elseif {![regexp {__(buf|clkbuf|inv|clkinv)$} $family]} {
+            replace_cell [get_cells $cell] $original
+            foreach pin [dict keys $pins] {
+                set iterm [sta::sta_to_db_pin [get_pins $pin]]
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+                    continue
+                }
+                set loads [lsearch -all -inline -not -exact [$net getITerms] $iterm]
+                set box [$iterm getBBox]
+                set name slew_buffer_${round_number}_$slew_buffers
+                buffer_loads $loads $eco_slew_buffer $name [list [$box xMin] [$box yMin]]
+                puts "eco: $pin ($master) buffered by $name for slew"
+                incr slew_buffers
+            }
+        } elseif {$loadable ne ""} {
+            replace_cell [get_cells $cell] [lindex $loadable 1]
+            puts "eco: $cell $master to ${family}_[lindex $loadable 0] for slew, short of the limit"
+            incr upsized
+        } else {
+            replace_cell [get_cells $cell] $original
+            puts "eco: $cell $master kept, no size mends its slew"
+        }
+    }
+    if {$fresh == 0} {
+        break
     }
 }
-puts "eco: $slew_buffers drivers at their largest size buffered for extracted slew"
+puts "eco: $upsized drivers resized and $slew_buffers buffered for extracted slew"
 
 # GATES UNDER ANTENNA MISSES
 # A side-area violation on met1 outlasts any number of diodes, and repair_antennas -jumper_only put in
@@ -336,11 +405,13 @@ puts "eco: $macro_buffers macro outputs over their capacitance limit buffered"
 # cells that the synchronizer inputs between scan_clk trees need; they go in here, in the same order
 # and with the same names.
 set shift_list $reports/shift_hold_$round_number.txt
-if {![file exists $shift_list]} {
+if {$electrical_round} {
+    set shift_list ""
+} elseif {![file exists $shift_list]} {
     error "eco: no $shift_list; flow/shift_hold.tcl runs before each round"
 }
 set shift_cells 0
-foreach line [split [string trim [exec cat $shift_list]] "\n"] {
+foreach line [expr {$shift_list eq "" ? {} : [split [string trim [exec cat $shift_list]] "\n"]}] {
     if {[string match "#*" $line]} {
         continue
     }
@@ -353,6 +424,10 @@ foreach line [split [string trim [exec cat $shift_list]] "\n"] {
     incr shift_cells
 }
 puts "eco: $shift_cells delay cells for hold in shift"
+if {$electrical_round && $upsized + $slew_buffers + $resized_gates + $macro_buffers == 0} {
+    puts "eco: round $round_number has nothing to mend"
+    exit 4
+}
 
 # Unchanged cells are locked while the new and resized ones are legalized. Tie cells stay free,
 # because the legalizer keeps padding only around cells that it may move: a locked conb_1 let a new

@@ -150,7 +150,8 @@ set eco_setup_margin 0.3
 # has not converged by this many is redone from scratch.
 set eco_incremental_iterations 16
 set eco_slew_margin 5                ;# percent below the 0.75 ns limit for the drivers left after repair
-set eco_slew_buffer sky130_fd_sc_hd__buf_8   ;# after a driver that has no larger size
+set eco_slew_buffer sky130_fd_sc_hd__buf_8   ;# after a logic driver that no larger size mends
+set eco_fanin_slew 0.45              ;# ns, a larger driver's fan-in nets at most, before they are routed again
 
 # FINISHING
 set fill_cells {
