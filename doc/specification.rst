@@ -663,9 +663,17 @@ without it, repair timed changed nets on wire load models and planned
 +0.073 ns in r20's second round, which routed -0.180 ns. Repair aims for 0.3 ns
 of setup margin, because the estimate of the changed nets was about 0.26 ns
 optimistic after routing (a trial of r21: +0.165 ns planned, -0.099 ns
-routed). After repair, a driver whose extracted slew is still over 95% of the
-limit takes the largest usable size of its cell, since ``repair_design``
-sizes on its estimates. New and resized cells are legalized among locked
+routed). A driver with a pin over 95% of the slew limit, on the round's input
+extraction before repair or on the timing after it, takes the smallest
+larger size of its cell that brings its nets under that figure, as long as
+the nets that drive its inputs stay within 0.45 ns: those nets are routed
+again when the resized cell moves (r25: cells taken to their largest size
+left their fan-in nets at up to 1.13 ns). A logic driver that no size mends
+keeps its cell and gets a ``buf_8`` at its output that takes the net's loads.
+After the third round, up to three electrical rounds run on its database:
+each runs no timing repair and no ``shift`` hold cells, mends only what its
+own extraction shows over a slew, capacitance or antenna limit, and the
+first with nothing to mend ends the ECO. New and resized cells are legalized among locked
 unchanged cells; freeing the unchanged cells within 10 um of them moved 2,862
 cells, rerouted 741 nets and left -1.001 ns (a trial of r21), so it is not
 used. Each round's routing of its changed nets can leave a new worst path or

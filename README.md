@@ -51,7 +51,18 @@ clean run of one commit. It gave `SIGNOFF FAIL` with 27 passed: `antenna`,
 nets at up to 0.88 ns against 0.75 ns at ss: one `a21oi_4` over the limit from
 the routed database on, which repair left alone, and one `a32oi_4` whose
 estimate passed in the last ECO round and whose route did not. Commit d408001
-repairs both in a replay of that round. `core_clk` was 3.104 ns and 0.643 ns there, and setup
+repairs both in a replay of that round.
+
+r25 is `make signoff` from a fresh clone of d408001, end to end
+(`runs/r25_clean_signoff.rst`). It gave `SIGNOFF FAIL` with 27 passed:
+`electrical` fails on 17 slew pins at up to 1.129 ns at ss, on the fan-in nets
+of cells that the ECO's slew step took to their largest size in the last
+round; antenna, clocks, capacitance and slack pass (setup +0.205 ns,
+`core_clk` 3.105 / 0.640 ns). Commit eebf2bc limits the step's resizing by
+its fan-in nets, buffers what no size mends, and adds electrical ECO rounds
+after round 3 until one finds nothing to mend; in replays on r25's database
+that left no slew or capacitance miss on the flow's extraction. No whole run of
+eebf2bc has been made, so release 1.1 stays as below. `core_clk` was 3.104 ns and 0.643 ns there, and setup
 +0.312 ns.
 
 ## Targets
