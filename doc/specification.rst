@@ -656,7 +656,7 @@ routing violations that the router did not clear.
 ECO
 ---
 
-The ECO has three rounds, each on the extraction of the database before it.
+The ECO has three repair rounds, each on the extraction of the database before it, and up to three electrical rounds after them (below).
 Each round times every net on its extracted wires and the nets that repair
 changes on the placement estimate, which goes in under the extraction:
 without it, repair timed changed nets on wire load models and planned

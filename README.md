@@ -187,7 +187,7 @@ KLayout with its Python module, Python 3 and the sky130A PDK with
 | `make place` | synthesis, floorplan, power grid, scan and placement |
 | `make congestion` | the placement's routing-demand report and picture (with the global route's overflow once it has run) |
 | `make route` | clock trees, global and detailed routing |
-| `make eco` | three ECO rounds on the routed database's extraction, with the `shift` hold cells and the antenna diodes |
+| `make eco` | three ECO rounds on the routed database's extraction, with the `shift` hold cells and the antenna diodes, then up to three electrical rounds until one has nothing to mend |
 | `make finish` | fill, final database, netlist, extraction and GDS |
 | `make own-checks` | the project's own checks on the final layout: clock report, clock parity and its self-test, Gray-bus and release-path reports, floorplan, scan flush, four-state run |
 | `make signoff` | every stage as its keys demand, the whole `signoff run signoff/hebe.toml`, then `make own-checks` (the stages of r12 and r13 took about two and a half hours from synthesis to the end of the sign-off run) |
