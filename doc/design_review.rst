@@ -96,9 +96,10 @@ yet.
        trunk, which keep its slew under the limit
        (``runs/r21_closure.rst``). 4.404 ns and 0.554 ns in r22, with an
        inner and an outer spine per half band (``runs/r16_core_trunk.rst``,
-       ``runs/r20_clean_signoff.rst``). Met in r23, the run of record, with
-       the inverter-repeated tree of C1 to C5: 3.102 ns and 0.666 ns
-       (``runs/r23_core_tree.rst``)
+       ``runs/r20_clean_signoff.rst``). Met with the inverter-repeated tree
+       of C1 to C5: 3.102 ns and 0.666 ns in r23 (``runs/r23_core_tree.rst``),
+       3.104 ns and 0.641 ns in r26, the run of record
+       (``runs/r26_clean_signoff.rst``)
    * - D8
      - ``set_max_delay -datapath_only`` is not an OpenSTA option.
      - minor
@@ -124,8 +125,8 @@ yet.
        the first ECO round.
      - ``scripts/clock_report.tcl``: 0.765 ns early routed in r13 (balanced on
        LEF wire figures), 0.222 ns late routed in r14 with the fitted wire model,
-       0.247 ns early in r20, 0.087 ns early in r22, 0.002 ns late in r23, the
-       run of record (limit 0.3)
+       0.247 ns early in r20, 0.087 ns early in r22, 0.002 ns late in r23,
+       0.004 ns early in r26, the run of record (limit 0.3)
    * - D11
      - The lane-to-snapshot latency had no stated reference, so the 20-reset
        test could not be judged.
@@ -220,7 +221,8 @@ yet.
        only, until the latest lane is 0.3 ns ahead; padding of the read-pointer
        synchronizer inputs by ``flow/shift_hold.tcl`` remains the fallback.
      - ``shift`` hold at ss and ff and the ``shift`` port skew in the sign-off
-       run of ``runs/r23_core_tree.rst``
+       runs of ``runs/r23_core_tree.rst`` and ``runs/r26_clean_signoff.rst``
+       (r26: +0.268 ns at ss, +0.055 ns at ff, port skew 0.428 ns)
    * - T1
      - The core skew (0.647 ns at the clock tree stage) carries the late
        derate on both ends. With the early derate on the earliest sink and no
@@ -232,7 +234,8 @@ yet.
        sign-off slack check. Whether the chip's 0.7 ns cap means the early and
        late derated spread is not settled here: *open*.
      - ``scripts/clock_report.tcl`` and ``func`` hold at ss, tt and ff in the
-       sign-off run of ``runs/r23_core_tree.rst``
+       sign-off runs of ``runs/r23_core_tree.rst`` and
+       ``runs/r26_clean_signoff.rst``
    * - T2
      - In ``shift`` the core multiplexer's ``scan_clk`` input had delay cells
        that the AXI multiplexer's lacked, so ``axi_clk`` led ``core_clk`` by

@@ -578,7 +578,8 @@ clock gate copy             0.478      0.000      3.294
 =========================== ========== ========== ==========
 
 The placement estimate is pessimistic for this tree. Routed and extracted, r23's
-final layout has 3.102 ns of insertion and 0.666 ns of skew at ss. The
+final layout has 3.102 ns of insertion and 0.666 ns of skew at ss, and r26's
+3.104 ns and 0.641 ns. The
 lone-register leaves of the sparse regions, a ``clkbuf_8`` for one or two
 registers, are the earliest sinks and set the skew. The trials and the stage
 listings are in ``runs/r23_core_tree.rst``.
@@ -673,7 +674,8 @@ keeps its cell and gets a ``buf_8`` at its output that takes the net's loads.
 After the third round, up to three electrical rounds run on its database:
 each runs no timing repair and no ``shift`` hold cells, mends only what its
 own extraction shows over a slew, capacitance or antenna limit, and the
-first with nothing to mend ends the ECO. New and resized cells are legalized among locked
+first with nothing to mend ends the ECO (r26: round 4 buffered two drivers,
+round 5 found nothing). New and resized cells are legalized among locked
 unchanged cells; freeing the unchanged cells within 10 um of them moved 2,862
 cells, rerouted 741 nets and left -1.001 ns (a trial of r21), so it is not
 used. Each round's routing of its changed nets can leave a new worst path or

@@ -38,6 +38,7 @@ r22   41de5d1     GDS, sign-off    +0.174    0.000      +0.065    1         0   
 r23   aead571     GDS, sign-off    +0.239    0.000      +0.067    1         0     see record     ``r23_core_tree.rst``
 r24   a9ceccd+    GDS, sign-off    +0.312    0.000      +0.068    1         0     see record     ``r24_miss_fixes.rst``
 r25   d408001     GDS, sign-off    +0.205    0.000      +0.084    1         0     see record     ``r25_clean_signoff.rst``
+r26   0980fcb     GDS, sign-off    +0.282    0.000      +0.068    1         0     see record     ``r26_clean_signoff.rst``
 ===== =========== ================ ========= ========== ========= ========= ===== ============== ===========================
 
 r01, r02 and r05 were built with ``TAPS_PER_BRANCH`` = 4, the others with 3.
@@ -48,10 +49,11 @@ netlist, with two changes in its checkout (``r18_r19_closure.rst``). r20 is the
 clean ``make signoff`` of r20's flow; its figures and r18's are the sign-off
 run's. r21 (marked ``+``) stopped in its ECO with a script error and was resumed
 in its clone from the ECO stage at 41de5d1 (``r21_closure.rst``). r22 is the
-clean ``make signoff`` of release 1.0 and r23 that of release 1.1, the run of
-record. r24 (marked ``+``) started at b5076f1 and was fast-forwarded to
+clean ``make signoff`` of release 1.0, and r23 the first clean run of release
+1.1's clock tree. r24 (marked ``+``) started at b5076f1 and was fast-forwarded to
 a9ceccd before its ECO stage (``r24_miss_fixes.rst``). r25 is the clean ``make
-signoff`` of d408001. r08, r09 and r10 have
+signoff`` of d408001, and r26 that of 0980fcb, the run of record of release
+1.1 (r23 had been its first candidate). r08, r09 and r10 have
 20, 30 and 40 um channels; they ran the flow of 718bb24 (marked ``*``) before
 it added the repair margins and the antenna step at global route.
 The area is the design area that OpenROAD reports after repair (standard

@@ -9,89 +9,59 @@ and fits eight complex tap weights that it loads into the canceller's DAC bank.
 It is one flat block in sky130hd at 82 MHz, with about 41,700 standard cells and
 seven SRAM macros in a 4:1 strip.
 
-![units of the r23 layout](runs/r23_units.png)
+![units of the r26 layout](runs/r26_units.png)
 
-*Run r23's finished layout (4,575 x 1,160 um): standard cells coloured by unit, the seven SRAMs named, the core clock trunks, spines and taps in black.*
+*Run r26's finished layout (4,575 x 1,160 um): standard cells coloured by unit, the seven SRAMs named, the core clock trunks, spines and taps in black.*
 
 ## Status
 
-**Not signed off.** r23 is the run of record: `make signoff` in a fresh clone
-of commit aead571, end to end without a stop (`runs/r23_core_tree.rst`). Its
-verdict is `SIGNOFF FAIL` with 25 checks passed, `antenna`, `clocks` and
-`electrical` failed and `goals` open under its pending row. `runs/signoff.csv`
-holds its figures.
-
-Closed in r23:
-
-- the core clock's insertion: 3.102 ns against the 3.5 ns cap, skew 0.666 ns
-  against 0.7 ns (r22: 4.404 / 0.554 ns). The tree is built down to its
-  leaves by `flow/clock_trunk.py` with inverter repeaters, inverting taps,
-  clock gate copies as leaves and no balance buffers, and a parity check stops
-  it on an odd inverter count.
-
-Failed in r23, each new against r22, and each with a fix in commits b5076f1 and a9ceccd
-that no whole run has proven yet:
-
-- `clocks`: two lane 0 registers on the lane tree's first-level net pass
-  159.87 ps at tt (limit 150). The core leaves' span had been set through the
-  tree builder's cluster setting, which reclustered the lane trees;
-- `electrical`: `u_refbins.macro/dout0[2]` drives 40.9 fF (limit 27.6) on a
-  net routed round the macro's keep-out, which repair leaves alone;
-- `antenna`: one met1 side-area ratio of 414 against 400, which three diodes
-  did not mend; the gate now takes its next size, with a larger input gate.
+**Not signed off.** r26 is the run of record: `make signoff` in a fresh clone
+of commit 0980fcb, end to end without a stop (`runs/r26_clean_signoff.rst`).
+Its verdict is `SIGNOFF OPEN` with 28 checks passed, none failed, and `goals`
+open under its pending row. `runs/signoff.csv` holds its figures. Every own
+check passes, among them `clock_report` with `core_clk` at 3.104 ns of
+insertion and 0.641 ns of skew, routed and extracted at ss, against the
+chip's 3.5 ns and 0.7 ns caps.
 
 Open, in `signoff/pending`: the die, 5.31 mm2 against the 5.08 mm2 goal (one
 row of SRAMs with the bin update's crossings cannot reach it after three
 outline attempts).
 
-r24 ran the fixes (`runs/r24_miss_fixes.rst`): `make signoff` from a fresh
-clone of b5076f1, fast-forwarded to a9ceccd before its ECO stage, so not a
-clean run of one commit. It gave `SIGNOFF FAIL` with 27 passed: `antenna`,
-`clocks` and capacitance now pass, and `electrical` fails on five pins of two
-nets at up to 0.88 ns against 0.75 ns at ss: one `a21oi_4` over the limit from
-the routed database on, which repair left alone, and one `a32oi_4` whose
-estimate passed in the last ECO round and whose route did not. Commit d408001
-repairs both in a replay of that round.
-
-r25 is `make signoff` from a fresh clone of d408001, end to end
-(`runs/r25_clean_signoff.rst`). It gave `SIGNOFF FAIL` with 27 passed:
-`electrical` fails on 17 slew pins at up to 1.129 ns at ss, on the fan-in nets
-of cells that the ECO's slew step took to their largest size in the last
-round; antenna, clocks, capacitance and slack pass (setup +0.205 ns,
-`core_clk` 3.105 / 0.640 ns). Commit eebf2bc limits the step's resizing by
-its fan-in nets, buffers what no size mends, and adds electrical ECO rounds
-after round 3 until one finds nothing to mend; in replays on r25's database
-that left no slew or capacitance miss on the flow's extraction. No whole run of
-eebf2bc has been made, so release 1.1 stays as below. `core_clk` was 3.104 ns and 0.643 ns there, and setup
-+0.312 ns.
+Since r23, the first run of the inverter-repeated core clock tree
+(`runs/r23_core_tree.rst`), commits b5076f1 to eebf2bc mended the clock pin
+slew at tt, a macro output's capacitance, a met1 side-area antenna ratio and
+the slew misses that the ECO's own resizing left (`runs/r24_miss_fixes.rst`,
+`runs/r25_clean_signoff.rst`). In r26 the ECO took five rounds: three timing
+rounds, one electrical round that buffered two drivers, and one that found
+nothing to mend.
 
 ## Targets
 
-Figures are from r23 (commit aead571), its sign-off run and own checks on the
+Figures are from r26 (commit 0980fcb), its sign-off run and own checks on the
 final layout, unless the row says otherwise.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| iteration, last captured sample to `tap_load` | 5,400 cycles | 4,295 cycles at 3 taps per branch | bench `workload`, r23 |
-| latency spread over 20 resets | 12.195 ns | 10.792 ns, RTL and final netlist (`runs/latency_results.rst`) | r23 |
-| setup, `func` | 0 ns | +0.239 ns at ss (bin update), +4.472 ns at tt | r23 |
-| hold, `func` | 0 ns | +0.067 ns at ff | r23 |
-| hold, `shift` | 0 ns | +0.056 ns at ff, +0.314 ns at ss | r23 |
-| `core_clk` insertion / skew | 3.5 / 0.7 ns | 3.102 / 0.666 ns | r23 |
-| lane trees insertion / skew | 3.0 / 0.5 ns | at most 2.061 / 0.379 ns | r23 |
-| `axi_clk` balance to `core_clk` | 0.3 ns | 0.002 ns behind | r23 |
-| clock pin slew at tt | 150 ps | 159.87 ps on two lane 0 registers (**miss**) | r23 sign-off run |
-| Gray pointers, launch to first synchronizer flop | 6.0 ns | at most 1.584 ns ss (`runs/gray_bus_report.txt`) | r23 |
-| Gray pointer bit-to-bit spread | 2.0 ns | at most 0.324 ns ss | r23 |
-| elastic storage to core read register | 10 ns | at most 3.519 ns ss | r23 |
-| slew, capacitance, fanout | 0.75 ns and the Liberty limits | one capacitance miss, `u_refbins.macro/dout0[2]` 40.9 fF against 27.6 (**miss**) | r23 sign-off run |
-| antenna ratios | the PDK's | one met1 side-area ratio 414 against 400 (**miss**) | r23 sign-off run |
-| scan chains, 0011 flush | 8 chains | 8 chains, 7,894 flops, pass on the final netlist | r23 |
-| control outputs known after reset | no X | pass on the final netlist | r23 |
-| static IR drop per rail | 3% | 0.85% (VGND), 0.54% (VPWR) | r23 sign-off run |
-| utilization, outline | 46%, 4:1 | 47.1%, core 4,554 x 1,137 um (4.0:1) | r23 |
-| die, outline goal | 5.08 mm2 | 5.305 mm2 (4,575 x 1,160 um) | r23 |
-| standard cells (estimate) | about 38,000 | 41,701 after synthesis at 3 taps per branch | r23 |
+| iteration, last captured sample to `tap_load` | 5,400 cycles | 4,295 cycles at 3 taps per branch | bench `workload`, r26 |
+| latency spread over 20 resets | 12.195 ns | 10.792 ns, RTL and final netlist (`runs/latency_results.rst`) | r26 |
+| setup, `func` | 0 ns | +0.282 ns at ss (bin update), +4.448 ns at tt | r26 |
+| hold, `func` | 0 ns | +0.068 ns at ff, +0.195 ns at ss | r26 |
+| hold, `shift` | 0 ns | +0.055 ns at ff, +0.268 ns at ss | r26 |
+| `core_clk` insertion / skew | 3.5 / 0.7 ns | 3.104 / 0.641 ns | r26 |
+| lane trees insertion / skew | 3.0 / 0.5 ns | at most 2.037 / 0.369 ns | r26 |
+| `axi_clk` balance to `core_clk` | 0.3 ns | 0.004 ns ahead | r26 |
+| clock pin slew at tt | 150 ps | 139.9 ps | r26 sign-off run |
+| Gray pointers, launch to first synchronizer flop | 6.0 ns | at most 1.567 ns ss (`runs/gray_bus_report.txt`) | r26 |
+| Gray pointer bit-to-bit spread | 2.0 ns | at most 0.286 ns ss | r26 |
+| elastic storage to core read register | 10 ns | at most 3.527 ns ss | r26 |
+| slew, capacitance, fanout | 0.75 ns and the Liberty limits | no pin over; worst slew 0.656 ns at an SRAM address pin, worst capacitance 17.9 fF against 27.6 | r26 sign-off run |
+| antenna ratios | the PDK's | no net over | r26 sign-off run |
+| scan chains, 0011 flush | 8 chains | 8 chains, 7,894 flops, pass on the final netlist | r26 |
+| control outputs known after reset | no X | pass on the final netlist | r26 |
+| static IR drop per rail | 3% | 0.85% (VGND), 0.54% (VPWR) | r26 sign-off run |
+| utilization, outline | 46%, 4:1 | 47.1%, core 4,554 x 1,137 um (4.0:1) | r26 |
+| die, outline goal | 5.08 mm2 | 5.305 mm2 (4,575 x 1,160 um) (**miss**) | r26 |
+| standard cells (estimate) | about 38,000 | 41,701 after synthesis at 3 taps per branch | r26 |
 
 Timing figures that include an SRAM arc rest on the typical-only SRAM model and
 are estimates. Runs and their records are in `runs/runs.rst`.
@@ -119,23 +89,24 @@ The hand-off views (`make handoff`) and the integration notes
 
 ## Release 1.1
 
-Release 1.1 is commit aead571, the commit whose clean `make signoff` (r23)
-gave the figures above. It is **not signed off**: r23's verdict is `SIGNOFF
-FAIL`. It brings the core clock within the chip's 3.5 ns insertion budget
-(3.102 ns at ss), and it fails three checks that release 1.0 passed:
+Release 1.1 is commit 0980fcb, the commit whose clean `make signoff` (r26)
+gave the figures above (`runs/r26_clean_signoff.rst`). It is **not signed
+off**: r26's verdict is `SIGNOFF OPEN`, not `SIGNOFF PASS`, with only the
+die-area goal open (5.305 mm2 against 5.08 mm2). It brings the core clock
+within the chip's 3.5 ns insertion budget: 3.104 ns at ss with 0.641 ns of
+skew, on the inverter-repeated tree of `runs/r23_core_tree.rst` (release 1.0:
+4.404 ns).
 
-- clock pin slew at tt, 159.87 ps on two lane 0 registers (limit 150 ps);
-- capacitance on `u_refbins.macro/dout0[2]`, 40.9 fF (limit 27.6 fF);
-- one antenna ratio on `bank_write_address[10]`, 414 (limit 400).
+An earlier candidate, commit aead571 (r23), met the budget too but failed
+three checks that release 1.0 passed: clock pin slew at tt (159.87 ps),
+capacitance on `u_refbins.macro/dout0[2]` (40.9 fF) and one met1 antenna
+ratio (414). Its `--release` run gave `SIGNOFF FAIL` with 25 passed. Commits
+b5076f1 to eebf2bc mend those and the ECO's own slew misses of r24 and r25.
 
-The die-area goal stays open (5.305 mm2 against 5.08 mm2).
-`signoff run signoff/hebe.toml --release` on the same final layout gave
-`SIGNOFF FAIL` with 25 passed and `antenna`, `clocks`, `electrical`, `goals`
-and `record` failed; the record compared against r22's figures, the ones
-committed at aead571 (`runs/r23_core_tree.rst`). Commits b5076f1 and a9ceccd carry
-a fix for each of the three misses, which no whole run has proven yet. Tags are not
-kept. The hand-off views (`make handoff`) and the integration notes'
-insertion table are from this layout.
+Tags are not kept, so no `v1.1` tag is set. The hand-off views (`make
+handoff`), the integration notes' insertion table and model margins, the
+Gray-bus report, the latency results and the layout picture are from r26's
+layout.
 
 ## RTL freeze
 
@@ -144,11 +115,11 @@ commit 555ac40, two changes were made, each with r13's timing report as its
 reason: register reads start the read multiplexer from a core register, one
 cycle later than before, and the memory read multiplexer is selected by a core
 register that holds the accepted request's region. The bench, coverage and
-mutants pass on it in r23's sign-off run.
+mutants pass on it in r26's sign-off run.
 
 | figure | value | source |
 |---|---|---|
-| standard cells after synthesis | 41,701 cells | synthesis report, r23 |
+| standard cells after synthesis | 41,701 cells | synthesis report, r26 |
 | standard cells as placed (scan flops and taps in, before repair) | 427,954 um2 | floorplan report, r17 |
 | macros | 1,804,117 um2 | seven SRAMs |
 | core at 46% utilization and 4:1, from the placed cells | 4,457 x 1,114 um (4.97 mm2); die 4,477 x 1,134 um (5.08 mm2) | floorplan report |
