@@ -244,6 +244,9 @@ backend-checks: $(STAMPS)/finish.$(FINISH_KEY)
 # SIGN-OFF
 # Every stage is rebuilt as its keys demand, then the whole sign-off run, then the project's own checks
 # on the final database. Each part runs even when an earlier one misses, and the target fails if any did.
+# The own checks are called through OWN_CHECKS_MAKE, not $(MAKE) itself: make runs a recipe line that names
+# $(MAKE) even under -n, and this line also holds the sign-off run, which empties its output folder.
+OWN_CHECKS_MAKE = $(MAKE)
 SIGNOFF_OUT ?= build/signoff/whole
 FINAL_ODB := $(FLOW_BUILD)/6_final.odb
 FINAL_NETLIST := $(FLOW_BUILD)/6_final.v
@@ -254,7 +257,7 @@ CHAIN_FILE := $(FLOW_BUILD)/reports/scan_chains.txt
 signoff: $(STAMPS)/finish.$(FINISH_KEY)
 	status=0; \
 	signoff run signoff/hebe.toml -j 8 --record --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) own-checks || status=1; \
+	$(OWN_CHECKS_MAKE) own-checks || status=1; \
 	exit $$status
 
 own-checks: $(STAMPS)/finish.$(FINISH_KEY)

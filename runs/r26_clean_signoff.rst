@@ -34,6 +34,14 @@ signed off: only ``SIGNOFF PASS`` would sign it off.
    PASS  drc, lvs, rtl, equiv, gatesim, bench, coverage, mutants, power, ...
    OPEN  goals        die_area_um2 5.3054e+06 (at most 5.08e+06)
 
+The verdict lines and the own checks' output stand in the make's log. The
+sign-off folder of this run (``build/signoff/whole``) was emptied afterwards
+in the clone: a dry run of ``make signoff`` executes the recipe line that
+calls ``$(MAKE)``, and with it ``signoff run ... --record``, which empties its
+output folder first. That run was stopped within its first checks; it changed
+no committed file and no stage of the flow. The figures recorded before it
+(``runs/signoff.csv``, the check texts above) were read from r26's own report.
+
 Own checks (``make own-checks`` in the same make): ``clock_report`` PASS
 (``core_clk`` 3.104 ns insertion, 0.641 ns skew; lanes at most 2.037 /
 0.369 ns; ``axi_clk`` 0.004 ns ahead of the core's mean), ``clock_parity``
