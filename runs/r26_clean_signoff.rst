@@ -156,3 +156,28 @@ the routed database (their keys and contents equal), ran the ECO, finishing
 and sign-off ahead of r26 to see the result early. It gave the same verdict,
 and its final DEF and netlist have the same sha256 sums as r26's. It is not a
 run of record.
+
+Release run
+-----------
+
+``signoff run signoff/hebe.toml --release -j 8 --out build/signoff/release``
+in r26's clone, fast-forwarded after the make to commit 851f4e5, which adds
+this record, r26's ``runs/signoff.csv`` and the documents and changes no
+flow file (no stage was run again):
+
+.. code-block:: text
+
+   FAIL  goals        2 of 3 items passed
+                      fail die_area_um2: 5.3054e+06 (at most 5.08e+06) [open: r22, r23 and r26: ...]
+   PASS  record       17 of 17 items passed
+   SIGNOFF FAIL hebe (not signed off): 29 passed; failed: goals; not applicable: frozen,
+   rebuilt, levels, faults
+
+In a release run the open die-area goal counts as a failure. Every other
+check passes, and the record check finds the layout's figures within its
+tolerance of the committed ones.
+
+``make handoff`` in the same clone (rc 0) built every view: the six SDC files
+give the slacks of the project's constraints at every corner, and the model
+margins are those of the integration notes.
+

@@ -103,6 +103,13 @@ capacitance on `u_refbins.macro/dout0[2]` (40.9 fF) and one met1 antenna
 ratio (414). Its `--release` run gave `SIGNOFF FAIL` with 25 passed. Commits
 b5076f1 to eebf2bc mend those and the ECO's own slew misses of r24 and r25.
 
+`signoff run signoff/hebe.toml --release` on r26's final layout, in its
+clone at commit 851f4e5 (0980fcb with this run's `runs/signoff.csv` and
+documents, no flow file changed), gave `SIGNOFF FAIL hebe (not signed off):
+29 passed; failed: goals`. `record` passes against r26's committed figures;
+the die-area goal, open under its pending row in the normal run, counts as a
+failure in a release run (`runs/r26_clean_signoff.rst`).
+
 Tags are not kept, so no `v1.1` tag is set. The hand-off views (`make
 handoff`), the integration notes' insertion table and model margins, the
 Gray-bus report, the latency results and the layout picture are from r26's
