@@ -141,6 +141,27 @@ The core clock insertion meets the chip's 3.5 ns cap with 0.396 ns to spare,
 and the skew meets 0.7 ns with 0.059 ns to spare; the lone-register leaves of
 the sparse regions still set the skew, as in r23.
 
+Runs that led here
+------------------
+
+================ =========================================================
+run              what it showed
+================ =========================================================
+r22              release 1.0: ``core_clk`` 4.404 ns on the ``clkbuf_16``
+                 fishbone (``runs/r22_clean_signoff.rst``)
+r23              the inverter-repeated tree, 3.102 ns; failed clock pin
+                 slew at tt, one macro output's capacitance and one met1
+                 antenna ratio; trials 0 to 11 of the tree at the clock
+                 tree stage (``runs/r23_core_tree.rst``)
+r24              the three fixes pass; the last ECO round's routing left
+                 five slew pins at 0.88 ns (``runs/r24_miss_fixes.rst``)
+r25              the slew step took cells to their largest size and left
+                 17 pins on their fan-in nets at up to 1.129 ns; replays
+                 on its round 3 input led to the fan-in limit and the
+                 electrical rounds (``runs/r25_clean_signoff.rst``)
+r26              this run: no check fails
+================ =========================================================
+
 Reports from this run
 ---------------------
 

@@ -168,7 +168,7 @@ KLayout with its Python module, Python 3 and the sky130A PDK with
 | `make eco` | three ECO rounds on the routed database's extraction, with the `shift` hold cells and the antenna diodes, then up to three electrical rounds until one has nothing to mend |
 | `make finish` | fill, final database, netlist, extraction and GDS |
 | `make own-checks` | the project's own checks on the final layout: clock report, clock parity and its self-test, Gray-bus and release-path reports, floorplan, scan flush, four-state run |
-| `make signoff` | every stage as its keys demand, the whole `signoff run signoff/hebe.toml`, then `make own-checks` (the stages of r12 and r13 took about two and a half hours from synthesis to the end of the sign-off run) |
+| `make signoff` | every stage as its keys demand, the whole `signoff run signoff/hebe.toml`, then `make own-checks` (r26 took 2 h 20 min from synthesis to the end of the own checks, at the pinned thread counts) |
 | `make handoff` | the hand-off views from the final database into `build/handoff` (GDS, abstract LEF, netlists, SPEF at three RC corners, self-contained SDC per mode and corner, timing models), each checked |
 | `make gray-bus-report` | `runs/gray_bus_report.txt` from the final layout at ss and ff |
 | `make latency-table` | `runs/latency_results.rst`, the bench's 20-reset latency run on the RTL and on the final netlist |
