@@ -62,15 +62,22 @@ selects the bytes written, in registers and in the matrix.
 ``axi_awready`` and ``axi_arready`` are low while ``axi_rst_n`` is asserted,
 from at most three core cycles after ``core_rst_n`` falls while it stays
 asserted, and for the cycles that the synchronizers take after the later of the
-two releases. A transfer accepted before a core reset and not yet answered is
-answered with SLVERR and ``rdata`` 0. The core reset reaches the AXI side through
-synchronizers, so the outcome near the reset edge is as follows:
+two releases. This holds for a ``core_rst_n`` pulse of any width and phase. The
+answer to a transfer depends on whether its handshake came before or after the
+fall of ``core_rst_n``:
 
-- a transfer whose answer left the core more than about three core cycles before
-  the reset is answered normally;
-- a transfer answered with SLVERR has changed no register, since the reset
-  clears them, but a matrix write that the macro had already taken stays
-  written.
+- a transfer accepted after the fall, also one accepted after a short pulse
+  has ended, is held until the core runs again and is then served and answered
+  normally, so a write accepted then is performed after the reset;
+- a transfer accepted before the fall is answered with SLVERR and ``rdata`` 0
+  if the core had not answered it by the fall, and normally if the core
+  answered it more than one core cycle before the fall. Within that cycle
+  either answer can be given.
+
+A transfer answered with SLVERR has changed no register, since the reset clears
+them, but a matrix write that the macro had already taken stays written. A
+normal answer given before the reset does not survive it either: the reset
+clears the register afterwards.
 
 The core clock and the AXI clock must have aligned rising edges, as the
 integration notes state.

@@ -28,7 +28,8 @@ module axi_slave (
   output logic [15:2] address,
   output logic [31:0] write_data,
   output logic [3:0]  strobe,
-  input  logic        core_ready,
+  input  logic        core_ready,            // low from the first core edge that sees a core reset
+  input  logic        core_in_reset,         // the core's registers are held in reset
   input  logic        core_busy,
   input  logic        core_acknowledge,
   input  logic [1:0]  core_response,
@@ -50,6 +51,13 @@ module axi_slave (
   logic   axi_synchronized_n;
   logic   axi_running;
   logic   accept;
+  logic   waiting;
+  logic   handshake;
+  logic   taken;
+  logic   retry;
+  logic   caught;
+  logic   answer;
+  logic   normal;
 
   // SYNCHRONOUS RESET
   // The registers that the core samples must never see an asynchronous reset
@@ -65,13 +73,32 @@ module axi_slave (
 
   assign accept = axi_running && core_ready && !core_busy;
 
+  // CORE RESET
+  // A ready output raised at one AXI edge completes its handshake at the next,
+  // so the slave tells, when it first sees the core reset, whether the reset
+  // fell before or after the handshake. core_ready is low from the first core
+  // edge after core_rst_n falls and core_in_reset from the second, so:
+  //   - a handshake at this edge, or at the last one with the core already
+  //     held, came after the fall: the transfer is kept and served once the
+  //     core runs again (retry), and is answered normally;
+  //   - an earlier handshake came before the fall: the transfer is caught by
+  //     the reset and answered SLVERR, unless the core had already answered a
+  //     handshake of the last edge, whose answer is then given.
+  // The core's answer is never taken at the handshake edge itself, since a
+  // reset that fell in the core cycle before it is seen one AXI edge later.
+  assign waiting = state == WRITE_WAIT || state == READ_WAIT;
+  assign handshake = axi_awready || axi_arready;
+  assign caught = !core_ready && !retry && !handshake && !(taken && core_in_reset);
+  assign answer = waiting && (core_ready ? core_acknowledge && !handshake : caught);
+  assign normal = core_ready || taken && core_acknowledge;
+
   // REQUEST TO THE CORE
   always_ff @(posedge clock) begin
     if (!axi_running) begin
       request <= 1'b0;
     end else if (state == IDLE && accept && (axi_awvalid && axi_wvalid || axi_arvalid)) begin
       request <= 1'b1;
-    end else if ((state == WRITE_WAIT || state == READ_WAIT) && (!core_ready || core_acknowledge)) begin
+    end else if (answer) begin
       request <= 1'b0;
     end
   end
@@ -104,6 +131,8 @@ module axi_slave (
       axi_rvalid <= 1'b0;
       axi_rresp <= '0;
       axi_rdata <= '0;
+      taken <= 1'b0;
+      retry <= 1'b0;
     end else if (!axi_running) begin
       state <= IDLE;
       axi_awready <= 1'b0;
@@ -114,10 +143,16 @@ module axi_slave (
       axi_rvalid <= 1'b0;
       axi_rresp <= '0;
       axi_rdata <= '0;
+      taken <= 1'b0;
+      retry <= 1'b0;
     end else begin
       axi_awready <= 1'b0;
       axi_wready <= 1'b0;
       axi_arready <= 1'b0;
+      taken <= handshake;
+      if (waiting) begin
+        retry <= !core_ready && !caught;
+      end
       case (state)
         IDLE: begin
           if (accept && axi_awvalid && axi_wvalid) begin
@@ -130,29 +165,19 @@ module axi_slave (
           end
         end
 
-        // A core reset seen before the answer wins over the answer itself.
         WRITE_WAIT: begin
-          if (!core_ready) begin
+          if (answer) begin
             axi_bvalid <= 1'b1;
-            axi_bresp <= SLVERR;
-            state <= WRITE_RESPONSE;
-          end else if (core_acknowledge) begin
-            axi_bvalid <= 1'b1;
-            axi_bresp <= core_response;
+            axi_bresp <= normal ? core_response : SLVERR;
             state <= WRITE_RESPONSE;
           end
         end
 
         READ_WAIT: begin
-          if (!core_ready) begin
+          if (answer) begin
             axi_rvalid <= 1'b1;
-            axi_rresp <= SLVERR;
-            axi_rdata <= '0;
-            state <= READ_RESPONSE;
-          end else if (core_acknowledge) begin
-            axi_rvalid <= 1'b1;
-            axi_rresp <= core_response;
-            axi_rdata <= core_read_data;
+            axi_rresp <= normal ? core_response : SLVERR;
+            axi_rdata <= normal ? core_read_data : '0;
             state <= READ_RESPONSE;
           end
         end

@@ -539,6 +539,7 @@ module hebe #(
   logic [31:0] axi_write_data;
   logic [3:0]  axi_strobe;
   logic        core_ready;
+  logic        core_in_reset;
   logic        core_busy;
   logic        core_acknowledge;
   logic [1:0]  core_response;
@@ -573,6 +574,7 @@ module hebe #(
     .write_data       (axi_write_data),
     .strobe           (axi_strobe),
     .core_ready       (core_ready),
+    .core_in_reset    (core_in_reset),
     .core_busy        (core_busy),
     .core_acknowledge (core_acknowledge),
     .core_response    (core_response),
@@ -590,6 +592,7 @@ module hebe #(
     .axi_write_data      (axi_write_data),
     .axi_strobe          (axi_strobe),
     .core_ready          (core_ready),
+    .core_in_reset       (core_in_reset),
     .core_busy           (core_busy),
     .core_acknowledge    (core_acknowledge),
     .core_response       (core_response),

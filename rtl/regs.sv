@@ -12,6 +12,7 @@ module regs #(
   input  logic [31:0]         axi_write_data,
   input  logic [3:0]          axi_strobe,
   output logic                core_ready,
+  output logic                core_in_reset,
   output logic                core_busy,
   output logic                core_acknowledge,
   output logic [1:0]          core_response,
@@ -73,6 +74,7 @@ module regs #(
 
   state_t      state;
   logic        core_synchronized_n;
+  logic        core_reset_first_n;
   logic        core_running;
 
   logic        register_region;
@@ -100,15 +102,23 @@ module regs #(
   // SYNCHRONOUS RESET
   // Every register here is seen by the AXI domain or feeds one that is, so
   // the core reset is applied on a clock edge, two cycles after it asserts.
+  // The AXI slave is told one cycle earlier, from the first stage: its ready
+  // outputs are registered for a whole AXI cycle, and they must be low from
+  // three core cycles after core_rst_n falls. The first stage has a full core
+  // cycle to settle before an AXI register samples it.
   sync_2ff #(.WIDTH(1)) reset_synchronizer (
-    .clock    (clock),
-    .reset_n  (1'b1),
-    .data_in  (reset_n),
-    .data_out (core_synchronized_n)
+    .clock      (clock),
+    .reset_n    (1'b1),
+    .data_in    (reset_n),
+    .data_out   (core_synchronized_n),
+    .data_first (core_reset_first_n)
   );
 
   assign core_running = test_mode ? reset_n : core_synchronized_n;
-  assign core_ready = core_running;
+  assign core_ready = test_mode ? reset_n : core_synchronized_n && core_reset_first_n;
+  // In test mode the reset port reaches every register at once, so a core
+  // reset that the AXI side sees at an edge fell after that edge's handshake.
+  assign core_in_reset = !test_mode && !core_synchronized_n;
 
   // ADDRESS DECODE
   assign register_region = axi_address[15:8] == 8'h00;

@@ -5,7 +5,8 @@ module sync_2ff #(
   input  logic             clock,
   input  logic             reset_n,
   input  logic [WIDTH-1:0] data_in,
-  output logic [WIDTH-1:0] data_out
+  output logic [WIDTH-1:0] data_out,
+  output logic [WIDTH-1:0] data_first     // the first stage, for a reset that must be seen a cycle early
 );
 
   // The flow keeps every register named synchronizer_* off the scan chains.
@@ -23,5 +24,6 @@ module sync_2ff #(
   end
 
   assign data_out = synchronizer_second;
+  assign data_first = synchronizer_first;
 
 endmodule
