@@ -119,6 +119,8 @@ clean-flow:
 	rm -rf $(FLOW_BUILD)/stamps
 
 # MODEL, CASES AND BENCH
+.PHONY: model cases bench bench-taps4 mutants xprop ci
+
 model:
 	$(PYTHON) model/hebe_model.py check
 	$(PYTHON) model/hebe_model.py budget
