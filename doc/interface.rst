@@ -130,11 +130,14 @@ offset  name               access reset        fields
 0x40+4t ``TAP0..TAP7``     RO     0            [15:0] tap ``t`` code as driven on ``tap_weight``
 ======= ================== ====== ============ ==============================================
 
-Phase codes: 0 IDLE, 1 LOCK, 2 CAPTURE, 3 PROCESS, 4 FIT, 5 LOAD. ``BUSY`` is 1 in
-every phase but IDLE.
+Bits that the table does not name read 0.
 
-``IRQ_STATUS.LANE`` is set whenever a bit of ``LANE_ERROR`` is set. Clearing
-``LANE_ERROR`` does not clear it.
+Phase codes: 0 IDLE, 1 LOCK, 2 CAPTURE, 3 PROCESS, 4 FIT, 5 LOAD. ``BUSY`` is 1 in
+every phase but IDLE. ``BUSY`` falls two core cycles after ``tap_load``, and
+``IRQ_STATUS.DONE`` is set one cycle later.
+
+``IRQ_STATUS.LANE`` is set by every lane error event, also on a ``LANE_ERROR``
+bit that is already set. Clearing ``LANE_ERROR`` does not clear it.
 
 Collisions and ordering
 -----------------------
@@ -146,6 +149,7 @@ case                                            outcome
 ``START`` and ``RUN`` written together          one iteration starts, then they repeat while ``RUN`` is 1
 ``RUN`` cleared while ``BUSY``                  the running iteration ends normally, no new one starts
 ``CLEAR_TAPS`` while ``BUSY``                   ignored
+``CLEAR_TAPS`` while idle                       the accumulators are cleared; ``tap_weight`` and ``TAP0..TAP7`` keep their codes, without ``tap_load``, until the next LOAD
 ``CLEAR_TAPS`` and ``START`` written together   taps cleared first, then the iteration starts
 AXI memory access while ``BUSY``                SLVERR, nothing written, rdata 0
 register write while ``BUSY``                   performed; ``MU_SHIFT``, ``P_SHIFT`` and ``EPS`` are sampled at the start of PROCESS
@@ -156,5 +160,5 @@ deskew lock lost during CAPTURE                 capture abandoned, ``ABANDONED``
 lane reset during CAPTURE                       same as above, and ``LINK`` of that lane
 lane reset after CAPTURE                        the iteration completes normally; ``LINK`` is set
 core reset during an iteration                  everything restarts; the next iteration does not depend on memory contents
-AXI reset alone                                 core registers keep their values; a write that reached the core is performed
+AXI reset alone                                 core registers keep their values; a write presented when ``axi_rst_n`` falls may be performed, whether or not its handshake completed; its response is dropped
 =============================================== ==================================================

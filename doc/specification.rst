@@ -103,7 +103,7 @@ and sits beside its lane.
 - The read pointer crosses back to the lane as a Gray code through a two-stage
   synchronizer. The write side uses it for the buffer-high warning: occupancy as
   seen from the write side of 7 or more sets the lane's ``BUFFER_HIGH`` status
-  bit. The warning is conservative (the read pointer it sees is late) and drops
+  bit, which follows that occupancy and is not sticky. The warning is conservative (the read pointer it sees is late) and drops
   no lock.
 
 Storage words travel to the read register under a 10 ns bound and the Gray
@@ -374,10 +374,12 @@ Every reset is asynchronous, active low, and released through a two-stage reset
 synchronizer in its own domain. A reset of one domain does this:
 
 - ``core_rst_n``: clears the core, both sides of every elastic buffer, the tap
-  accumulators and ``tap_weight``. An AXI transfer caught by it is answered with
-  SLVERR.
+  accumulators and ``tap_weight``. An AXI transfer accepted before it falls and
+  not yet answered is answered with SLVERR, and one accepted after it falls is
+  served once the core runs again (Hebe-SIC interface, AXI4-Lite).
 - ``axi_rst_n``: clears the AXI slave. Core registers keep their values. A write
-  that has reached the core is performed, and its response is dropped.
+  presented when ``axi_rst_n`` falls may be performed, whether or not its
+  handshake completed, and its response is dropped.
 - ``lane_rst_nK``: clears lane K's aligner and both sides of its elastic
   buffer. The read side takes it through a ``core_clk`` synchronizer, for
   assertion as well as release, so core logic never sees an asynchronous edge.

@@ -226,7 +226,7 @@ def receive_lane(groups):
     for n in range(1, len(groups)):
         window = groups[n - 1] | (groups[n] << 20)
         if state == "HUNT":
-            for candidate in range(20):
+            for candidate in range(1, 21):
                 if comma_at(window, candidate):
                     state, offset, count = "CHECK", candidate, 0
                     break
