@@ -72,7 +72,9 @@ fall of ``core_rst_n``:
 - a transfer accepted before the fall is answered with SLVERR and ``rdata`` 0
   if the core had not answered it by the fall, and normally if the core
   answered it more than one core cycle before the fall. Within that cycle
-  either answer can be given.
+  either answer can be given. The core answers a write, and an access that it
+  refuses, one core cycle before its handshake, a register read at the
+  handshake and a memory read two core cycles after it.
 
 A transfer answered with SLVERR has changed no register, since the reset clears
 them, but a matrix write that the macro had already taken stays written. A
