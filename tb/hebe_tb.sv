@@ -388,6 +388,100 @@ module hebe_tb;
     previous_rresp = axi_rresp;
   end
 
+  // core reset pulses
+  bit          pulse_watch_on = 1'b0;
+  int          core_falls = 0;
+  longint      core_fall_ps = 0;                // latest fall of core_rst_n
+  longint      core_rise_ps = 0;
+  longint      pulse_phase_ps = 0;              // fall after the AXI edge before it
+  longint      pulse_width_ps = 0;
+  logic [31:0] eps_expected = '0;               // EPS as the slave must return it
+  int          ready_reported_falls = 0;
+  int          write_taken_falls = 0;
+  int          write_answered_falls = 0;
+  int          write_taken_when = 0;
+  longint      write_taken_ps = 0;
+  logic [15:0] write_taken_address = '0;
+  logic [31:0] write_taken_data = '0;
+  int          read_taken_falls = 0;
+  int          read_answered_falls = 0;
+  int          read_taken_when = 0;
+  longint      read_taken_ps = 0;
+  logic [31:0] read_taken_eps = '0;
+
+  localparam int TAKEN_RUNNING = 0;
+  localparam int TAKEN_IN_RESET = 1;
+  localparam int TAKEN_AFTER_RELEASE = 2;       // within four core cycles of the release
+  localparam int TAKEN_CAUGHT = 3;              // a fall came between handshake and answer
+  localparam int READY_LATE = 4;
+
+  // Only the first error of each kind is listed, so that one fault seen on every pulse does not
+  // hide the others behind the error limit. The rest are counted.
+  bit pulse_error_listed [5];
+  int pulse_errors_unlisted = 0;
+
+  task automatic pulse_error(input int kind, input string message);
+    if (pulse_error_listed[kind]) begin
+      pulse_errors_unlisted++;
+    end else begin
+      pulse_error_listed[kind] = 1'b1;
+      fail(message);
+    end
+  endtask
+
+  function automatic string pulse_text();
+    return $sformatf("fall %0.3f ns after an AXI edge, %0.3f ns low", pulse_phase_ps / 1000.0,
+                     pulse_width_ps / 1000.0);
+  endfunction
+
+  function automatic int taken_when(input longint edge_ps);
+    if (!core_rst_n)
+      return TAKEN_IN_RESET;
+    if (edge_ps < core_rise_ps + 4 * core_period_ps)
+      return TAKEN_AFTER_RELEASE;
+    return TAKEN_RUNNING;
+  endfunction
+
+  // Samples 50 ps before each AXI edge, which gives the values that the edge takes. The pulses
+  // keep every core_rst_n edge 150 ps or more from a core_clk edge.
+  always @(posedge axi_clk) begin
+    longint edge_ps;
+    #((2 * core_period_ps - 50) / 1000.0);
+    edge_ps = now_ps() + 50;
+    if (pulse_watch_on) begin
+      if (!core_rst_n && edge_ps > core_fall_ps + 3 * core_period_ps && (axi_awready || axi_arready) &&
+          ready_reported_falls != core_falls) begin
+        ready_reported_falls = core_falls;
+        pulse_error(READY_LATE, $sformatf("axi_awready %0b axi_arready %0b %0.2f core cycles into a core reset (%s)",
+                                          axi_awready, axi_arready,
+                                          real'(edge_ps - core_fall_ps) / core_period_ps, pulse_text()));
+      end
+
+      if (axi_awvalid && axi_awready) begin
+        write_taken_falls = core_falls;
+        write_taken_when = taken_when(edge_ps);
+        write_taken_ps = edge_ps;
+        write_taken_address = axi_awaddr;
+        write_taken_data = axi_wdata;
+      end
+      if (axi_arvalid && axi_arready) begin
+        read_taken_falls = core_falls;
+        read_taken_when = taken_when(edge_ps);
+        read_taken_ps = edge_ps;
+        read_taken_eps = eps_expected;
+      end
+
+      // A write caught by a fall leaves EPS at its reset value either way.
+      if (axi_bvalid && axi_bready) begin
+        write_answered_falls = core_falls;
+        if (core_falls == write_taken_falls && axi_bresp == 2'(OKAY) && write_taken_address == EPS_ADDRESS)
+          eps_expected = write_taken_data;
+      end
+      if (axi_rvalid && axi_rready)
+        read_answered_falls = core_falls;
+    end
+  end
+
   // REGISTER ACCESS
 
   // Every single transfer goes through one server process. Verilator inlines tasks at each
@@ -1208,6 +1302,150 @@ module hebe_tb;
     end
   endtask
 
+  // CORE RESET PULSES
+
+  localparam longint EDGE_CLEARANCE_PS = 150;
+
+  // The RTL has no metastability, so a core_rst_n edge next to a core_clk edge would be decided
+  // by event order. Such a time is moved 150 ps past the clock edge.
+  function automatic longint clear_of_edges(input longint time_ps, input longint edge_ps);
+    longint phase;
+    phase = (time_ps - edge_ps) % core_period_ps;
+    if (phase < EDGE_CLEARANCE_PS)
+      return time_ps + EDGE_CLEARANCE_PS - phase;
+    if (phase > core_period_ps - EDGE_CLEARANCE_PS)
+      return time_ps + core_period_ps - phase + EDGE_CLEARANCE_PS;
+    return time_ps;
+  endfunction
+
+  // The fall is placed within a given time after a new request appears, so that it lands before,
+  // at and after the handshake.
+  task automatic core_reset_pulse(input longint width_ps, input int window_ps);
+    longint edge_ps;
+    longint fall_ps;
+    longint rise_ps;
+
+    wait (!axi_awvalid && !axi_arvalid);
+    wait (axi_awvalid || axi_arvalid);
+    edge_ps = axi_clk ? core_edge_ps : core_edge_ps - core_period_ps;
+    fall_ps = clear_of_edges(now_ps() + random_below(window_ps), edge_ps);
+    rise_ps = clear_of_edges(fall_ps + width_ps, edge_ps);
+    #((fall_ps - now_ps()) / 1000.0);
+
+    pulse_phase_ps = (fall_ps - edge_ps) % (2 * core_period_ps);
+    pulse_width_ps = rise_ps - fall_ps;
+    core_fall_ps = fall_ps;
+    core_falls++;
+    eps_expected = 32'h100;
+    assert_core_reset();
+    #((rise_ps - fall_ps) / 1000.0);
+    core_rst_n = 1'b1;
+    core_rise_ps = rise_ps;
+    core_release_ps = edge_ps + ((rise_ps - edge_ps) / core_period_ps + 1) * core_period_ps;
+  endtask
+
+  int  pulse_transfers = 0;
+  int  pulse_caught = 0;
+  int  pulse_refused = 0;
+  int  pulse_taken_in_reset = 0;
+  int  pulse_taken_after_release = 0;
+  bit  pulses_finished = 1'b0;
+
+  // A transfer with no fall of core_rst_n between its handshake and its answer must be answered
+  // normally. One caught by a fall may also get SLVERR with rdata 0.
+  task automatic transfer_across_pulses(input bit is_write, input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] result;
+    logic [31:0] expected;
+    int response;
+    bit caught;
+    int when;
+    longint taken_ps;
+    string what;
+
+    access(is_write, address, data, 4'hF, result, response);
+    caught = is_write ? write_answered_falls != write_taken_falls : read_answered_falls != read_taken_falls;
+    when = is_write ? write_taken_when : read_taken_when;
+    taken_ps = is_write ? write_taken_ps : read_taken_ps;
+    expected = address == ID_ADDRESS ? 32'h4845_4245 : read_taken_eps;
+
+    pulse_transfers++;
+    if (caught) begin
+      pulse_caught++;
+      if (response == SLVERR)
+        pulse_refused++;
+    end else if (when == TAKEN_IN_RESET) begin
+      pulse_taken_in_reset++;
+    end else if (when == TAKEN_AFTER_RELEASE) begin
+      pulse_taken_after_release++;
+    end
+
+    if (is_write)
+      what = "write";
+    else
+      what = "read";
+    what = $sformatf("%s of 0x%04h taken %0.3f ns after core_rst_n fell (%s)", what, address,
+                     (taken_ps - core_fall_ps) / 1000.0, pulse_text());
+    if (caught) begin
+      what = {what, " and answered after a later fall"};
+      when = TAKEN_CAUGHT;
+    end
+    if (is_write) begin
+      if (response != OKAY && !(caught && response == SLVERR))
+        pulse_error(when, $sformatf("%s answered %0d", what, response));
+    end else if (!(response == OKAY && result == expected) && !(caught && response == SLVERR && result == 0)) begin
+      pulse_error(when, $sformatf("%s answered %0d with 0x%08h, expected OKAY and 0x%08h", what, response, result,
+                                  expected));
+    end
+  endtask
+
+  // A write is always followed by a read of EPS, so that every write is read back.
+  task automatic transfers_until_pulses_end();
+    int choice;
+    bit is_write;
+    is_write = 1'b0;
+    while (!pulses_finished || is_write) begin
+      choice = is_write ? 2 : random_below(3);
+      is_write = choice == 1;
+      transfer_across_pulses(is_write, choice == 0 ? ID_ADDRESS : EPS_ADDRESS, random_word());
+    end
+  endtask
+
+  task automatic core_reset_pulses(input int count);
+    longint width_ps;
+    int window_ps;
+
+    for (int pulse = 0; pulse < 2 * count; pulse++) begin
+      if (pulse % 2 == 0) begin
+        width_ps = 1000 + random_below(4 * int'(core_period_ps) - 1300);
+        window_ps = 6 * int'(core_period_ps);
+      end else begin
+        width_ps = 8 * core_period_ps + random_below(8 * int'(core_period_ps));
+        window_ps = 4 * int'(core_period_ps);
+      end
+      core_reset_pulse(width_ps, window_ps);
+    end
+    pulses_finished = 1'b1;
+  endtask
+
+  task automatic core_reset_pulses_with_transfers(input int count);
+    longint start_ps;
+
+    start_ps = now_ps();
+    eps_expected = settings[2];
+    pulses_finished = 1'b0;
+    pulse_watch_on = 1'b1;
+    fork
+      core_reset_pulses(count);
+      transfers_until_pulses_end();
+    join
+    pulse_watch_on = 1'b0;
+    note($sformatf("%0d pulses in %0.3f us, %0d transfers: %0d taken in reset, %0d after a release, %0d caught (%0d SLVERR)",
+                   2 * count, (now_ps() - start_ps) / 1.0e6, pulse_transfers, pulse_taken_in_reset,
+                   pulse_taken_after_release, pulse_caught, pulse_refused));
+    if (pulse_errors_unlisted > 0)
+      fail($sformatf("%0d more errors of the kinds above across core_rst_n pulses", pulse_errors_unlisted));
+  endtask
+
   task automatic run_reset_core();
     longint frame;
 
@@ -1242,6 +1480,11 @@ module hebe_tb;
     note("core reset with a DECERR response pending on each channel");
     pending_response_across_core_reset(1'b1);
     pending_response_across_core_reset(1'b0);
+    check_cleared_core();
+    write_settings();
+
+    note("core reset pulses through back-to-back transfers");
+    core_reset_pulses_with_transfers(16);
     check_cleared_core();
     write_settings();
 
