@@ -392,6 +392,7 @@ module hebe_tb;
   bit          pulse_watch_on = 1'b0;
   int          core_falls = 0;
   longint      core_fall_ps = 0;                // latest fall of core_rst_n
+  longint      core_fall_times [$];             // every fall, in order
   longint      core_rise_ps = 0;
   longint      pulse_phase_ps = 0;              // fall after the AXI edge before it
   longint      pulse_width_ps = 0;
@@ -408,16 +409,19 @@ module hebe_tb;
   int          read_taken_when = 0;
   longint      read_taken_ps = 0;
   logic [31:0] read_taken_eps = '0;
+  int          matrix_reads_taken = 0;
 
   localparam int TAKEN_RUNNING = 0;
   localparam int TAKEN_IN_RESET = 1;
   localparam int TAKEN_AFTER_RELEASE = 2;       // within four core cycles of the release
-  localparam int TAKEN_CAUGHT = 3;              // a fall came between handshake and answer
-  localparam int READY_LATE = 4;
+  localparam int CAUGHT_ANSWERED = 3;           // fall more than a core cycle after the core's answer
+  localparam int CAUGHT_UNANSWERED = 4;         // fall before the core's answer
+  localparam int CAUGHT_EITHER = 5;             // fall within the cycle after the answer
+  localparam int READY_LATE = 6;
 
   // Only the first error of each kind is listed, so that one fault seen on every pulse does not
   // hide the others behind the error limit. The rest are counted.
-  bit pulse_error_listed [5];
+  bit pulse_error_listed [7] = '{default: 1'b0};
   int pulse_errors_unlisted = 0;
 
   task automatic pulse_error(input int kind, input string message);
@@ -440,6 +444,10 @@ module hebe_tb;
     if (edge_ps < core_rise_ps + 4 * core_period_ps)
       return TAKEN_AFTER_RELEASE;
     return TAKEN_RUNNING;
+  endfunction
+
+  function automatic bit in_matrix(input logic [15:0] address);
+    return address >= MATRIX_ADDRESS && address < MATRIX_ADDRESS + 16'h0800;
   endfunction
 
   // Samples 50 ps before each AXI edge, which gives the values that the edge takes. The pulses
@@ -469,6 +477,8 @@ module hebe_tb;
         read_taken_when = taken_when(edge_ps);
         read_taken_ps = edge_ps;
         read_taken_eps = eps_expected;
+        if (in_matrix(axi_araddr))
+          matrix_reads_taken++;
       end
 
       // A write caught by a fall leaves EPS at its reset value either way.
@@ -1318,23 +1328,49 @@ module hebe_tb;
     return time_ps;
   endfunction
 
-  // The fall is placed within a given time after a new request appears, so that it lands before,
-  // at and after the handshake.
-  task automatic core_reset_pulse(input longint width_ps, input int window_ps);
-    longint edge_ps;
-    longint fall_ps;
-    longint rise_ps;
+  function automatic longint last_axi_edge_ps();
+    return axi_clk ? core_edge_ps : core_edge_ps - core_period_ps;
+  endfunction
 
+  // A fall within a given time after a new request appears lands before, at and after the
+  // handshake.
+  task automatic fall_after_request(input int window_ps, output longint fall_ps);
     wait (!axi_awvalid && !axi_arvalid);
     wait (axi_awvalid || axi_arvalid);
-    edge_ps = axi_clk ? core_edge_ps : core_edge_ps - core_period_ps;
-    fall_ps = clear_of_edges(now_ps() + random_below(window_ps), edge_ps);
+    fall_ps = clear_of_edges(now_ps() + random_below(window_ps), last_axi_edge_ps());
+  endtask
+
+  // The monitor counts a matrix read 50 ps before its handshake edge. Cycles 0 and 1 after the
+  // handshake come before the core's answer, and cycle 2 is the one in which either answer
+  // can be given.
+  task automatic fall_after_matrix_read(input int cycle, output longint fall_ps);
+    int count;
+    count = matrix_reads_taken;
+    wait (matrix_reads_taken != count);
+    fall_ps = read_taken_ps + cycle * core_period_ps + EDGE_CLEARANCE_PS +
+              random_below(int'(core_period_ps - 2 * EDGE_CLEARANCE_PS) + 1);
+  endtask
+
+  function automatic longint short_pulse_ps();
+    return 1000 + random_below(4 * int'(core_period_ps) - 1300);
+  endfunction
+
+  function automatic longint long_pulse_ps();
+    return 8 * core_period_ps + random_below(8 * int'(core_period_ps));
+  endfunction
+
+  task automatic core_reset_pulse(input longint fall_ps, input longint width_ps);
+    longint edge_ps;
+    longint rise_ps;
+
+    edge_ps = last_axi_edge_ps();
     rise_ps = clear_of_edges(fall_ps + width_ps, edge_ps);
     #((fall_ps - now_ps()) / 1000.0);
 
     pulse_phase_ps = (fall_ps - edge_ps) % (2 * core_period_ps);
     pulse_width_ps = rise_ps - fall_ps;
     core_fall_ps = fall_ps;
+    core_fall_times.push_back(fall_ps);
     core_falls++;
     eps_expected = 32'h100;
     assert_core_reset();
@@ -1345,89 +1381,132 @@ module hebe_tb;
   endtask
 
   int  pulse_transfers = 0;
-  int  pulse_caught = 0;
-  int  pulse_refused = 0;
-  int  pulse_taken_in_reset = 0;
-  int  pulse_taken_after_release = 0;
+  int  pulse_matrix_reads = 0;
+  int  pulse_class_count [6] = '{default: 0};
+  int  pulse_class_slverr [6] = '{default: 0};
   bit  pulses_finished = 1'b0;
 
-  // A transfer with no fall of core_rst_n between its handshake and its answer must be answered
-  // normally. One caught by a fall may also get SLVERR with rdata 0.
+  // The core answers a write one core cycle before its handshake, a register read at the
+  // handshake and a memory read two core cycles after it.
+  function automatic int caught_class(input bit is_write, input bit is_memory, input longint taken_ps,
+                                      input longint fall_ps);
+    longint answer_ps;
+    if (is_write)
+      answer_ps = taken_ps - core_period_ps;
+    else if (is_memory)
+      answer_ps = taken_ps + 2 * core_period_ps;
+    else
+      answer_ps = taken_ps;
+    if (fall_ps >= answer_ps + core_period_ps + EDGE_CLEARANCE_PS)
+      return CAUGHT_ANSWERED;
+    if (fall_ps <= answer_ps - EDGE_CLEARANCE_PS)
+      return CAUGHT_UNANSWERED;
+    return CAUGHT_EITHER;
+  endfunction
+
+  // A transfer is caught when a fall of core_rst_n comes between its handshake and its answer.
+  // Any other transfer must be answered normally.
   task automatic transfer_across_pulses(input bit is_write, input logic [15:0] address, input logic [31:0] data);
     logic [31:0] result;
     logic [31:0] expected;
     int response;
-    bit caught;
-    int when;
+    int taken_falls;
+    int kind;
     longint taken_ps;
+    longint fall_ps;
+    bit normal;
+    bit refused;
+    bit wrong;
     string what;
+    string expected_text;
 
     access(is_write, address, data, 4'hF, result, response);
-    caught = is_write ? write_answered_falls != write_taken_falls : read_answered_falls != read_taken_falls;
-    when = is_write ? write_taken_when : read_taken_when;
+    taken_falls = is_write ? write_taken_falls : read_taken_falls;
+    kind = is_write ? write_taken_when : read_taken_when;
     taken_ps = is_write ? write_taken_ps : read_taken_ps;
-    expected = address == ID_ADDRESS ? 32'h4845_4245 : read_taken_eps;
+    fall_ps = core_fall_ps;
+    if (is_write ? write_answered_falls != taken_falls : read_answered_falls != taken_falls) begin
+      fall_ps = core_fall_times[taken_falls];
+      kind = caught_class(is_write, in_matrix(address), taken_ps, fall_ps);
+    end
+
+    if (address == ID_ADDRESS)
+      expected = 32'h4845_4245;
+    else if (in_matrix(address))
+      expected = matrix[(address - MATRIX_ADDRESS) >> 2];
+    else
+      expected = read_taken_eps;
+    normal = response == OKAY && (is_write || result == expected);
+    refused = response == SLVERR && (is_write || result == 0);
 
     pulse_transfers++;
-    if (caught) begin
-      pulse_caught++;
-      if (response == SLVERR)
-        pulse_refused++;
-    end else if (when == TAKEN_IN_RESET) begin
-      pulse_taken_in_reset++;
-    end else if (when == TAKEN_AFTER_RELEASE) begin
-      pulse_taken_after_release++;
-    end
+    if (in_matrix(address))
+      pulse_matrix_reads++;
+    pulse_class_count[kind]++;
+    if (response == SLVERR)
+      pulse_class_slverr[kind]++;
 
-    if (is_write)
-      what = "write";
+    if (kind == CAUGHT_UNANSWERED)
+      wrong = !refused;
+    else if (kind == CAUGHT_EITHER)
+      wrong = !normal && !refused;
     else
-      what = "read";
-    what = $sformatf("%s of 0x%04h taken %0.3f ns after core_rst_n fell (%s)", what, address,
-                     (taken_ps - core_fall_ps) / 1000.0, pulse_text());
-    if (caught) begin
-      what = {what, " and answered after a later fall"};
-      when = TAKEN_CAUGHT;
-    end
-    if (is_write) begin
-      if (response != OKAY && !(caught && response == SLVERR))
-        pulse_error(when, $sformatf("%s answered %0d", what, response));
-    end else if (!(response == OKAY && result == expected) && !(caught && response == SLVERR && result == 0)) begin
-      pulse_error(when, $sformatf("%s answered %0d with 0x%08h, expected OKAY and 0x%08h", what, response, result,
-                                  expected));
-    end
+      wrong = !normal;
+    if (!wrong)
+      return;
+
+    what = is_write ? "write" : "read";
+    if (kind >= CAUGHT_ANSWERED)
+      what = $sformatf("%s of 0x%04h taken %0.3f ns before core_rst_n fell (%s), caught", what, address,
+                       (fall_ps - taken_ps) / 1000.0, pulse_text());
+    else
+      what = $sformatf("%s of 0x%04h taken %0.3f ns after core_rst_n fell (%s)", what, address,
+                       (taken_ps - fall_ps) / 1000.0, pulse_text());
+    if (kind == CAUGHT_UNANSWERED)
+      expected_text = "SLVERR and 0";
+    else if (is_write)
+      expected_text = "OKAY";
+    else
+      expected_text = $sformatf("OKAY and 0x%08h", expected);
+    pulse_error(kind, $sformatf("%s answered %0d with 0x%08h, expected %s", what, response, result, expected_text));
   endtask
 
   // A write is always followed by a read of EPS, so that every write is read back.
   task automatic transfers_until_pulses_end();
     int choice;
     bit is_write;
+    logic [15:0] address;
     is_write = 1'b0;
     while (!pulses_finished || is_write) begin
-      choice = is_write ? 2 : random_below(3);
+      choice = is_write ? 2 : random_below(4);
       is_write = choice == 1;
-      transfer_across_pulses(is_write, choice == 0 ? ID_ADDRESS : EPS_ADDRESS, random_word());
+      case (choice)
+        0: address = ID_ADDRESS;
+        3: address = MATRIX_ADDRESS + 16'(4 * random_below(512));
+        default: address = EPS_ADDRESS;
+      endcase
+      transfer_across_pulses(is_write, address, random_word());
     end
   endtask
 
-  task automatic core_reset_pulses(input int count);
-    longint width_ps;
-    int window_ps;
+  // Short pulses of 1 ns to four core cycles and resets of 8 to 16 core cycles fall at random
+  // after a request. Every third pulse falls in one of the four core cycles after a matrix read
+  // handshake, taking them in turn.
+  task automatic core_reset_pulses(input int rounds);
+    longint fall_ps;
 
-    for (int pulse = 0; pulse < 2 * count; pulse++) begin
-      if (pulse % 2 == 0) begin
-        width_ps = 1000 + random_below(4 * int'(core_period_ps) - 1300);
-        window_ps = 6 * int'(core_period_ps);
-      end else begin
-        width_ps = 8 * core_period_ps + random_below(8 * int'(core_period_ps));
-        window_ps = 4 * int'(core_period_ps);
-      end
-      core_reset_pulse(width_ps, window_ps);
+    for (int round = 0; round < rounds; round++) begin
+      fall_after_request(6 * int'(core_period_ps), fall_ps);
+      core_reset_pulse(fall_ps, short_pulse_ps());
+      fall_after_request(4 * int'(core_period_ps), fall_ps);
+      core_reset_pulse(fall_ps, long_pulse_ps());
+      fall_after_matrix_read(round % 4, fall_ps);
+      core_reset_pulse(fall_ps, random_below(2) == 0 ? short_pulse_ps() : long_pulse_ps());
     end
     pulses_finished = 1'b1;
   endtask
 
-  task automatic core_reset_pulses_with_transfers(input int count);
+  task automatic core_reset_pulses_with_transfers(input int rounds);
     longint start_ps;
 
     start_ps = now_ps();
@@ -1435,15 +1514,22 @@ module hebe_tb;
     pulses_finished = 1'b0;
     pulse_watch_on = 1'b1;
     fork
-      core_reset_pulses(count);
+      core_reset_pulses(rounds);
       transfers_until_pulses_end();
     join
     pulse_watch_on = 1'b0;
-    note($sformatf("%0d pulses in %0.3f us, %0d transfers: %0d taken in reset, %0d after a release, %0d caught (%0d SLVERR)",
-                   2 * count, (now_ps() - start_ps) / 1.0e6, pulse_transfers, pulse_taken_in_reset,
-                   pulse_taken_after_release, pulse_caught, pulse_refused));
+    note($sformatf("%0d pulses in %0.3f us, %0d transfers (%0d matrix reads): %0d while running, %0d taken in reset, %0d after a release",
+                   3 * rounds, (now_ps() - start_ps) / 1.0e6, pulse_transfers, pulse_matrix_reads,
+                   pulse_class_count[TAKEN_RUNNING], pulse_class_count[TAKEN_IN_RESET],
+                   pulse_class_count[TAKEN_AFTER_RELEASE]));
+    note($sformatf("caught: %0d with the fall before the core's answer (%0d SLVERR), %0d in the cycle after it (%0d SLVERR), %0d later (%0d SLVERR)",
+                   pulse_class_count[CAUGHT_UNANSWERED], pulse_class_slverr[CAUGHT_UNANSWERED],
+                   pulse_class_count[CAUGHT_EITHER], pulse_class_slverr[CAUGHT_EITHER],
+                   pulse_class_count[CAUGHT_ANSWERED], pulse_class_slverr[CAUGHT_ANSWERED]));
     if (pulse_errors_unlisted > 0)
       fail($sformatf("%0d more errors of the kinds above across core_rst_n pulses", pulse_errors_unlisted));
+    if (pulse_class_slverr[CAUGHT_UNANSWERED] == 0)
+      fail("no transfer caught before the core's answer was answered SLVERR, so that case went unchecked");
   endtask
 
   task automatic run_reset_core();
