@@ -75,9 +75,14 @@ yet.
        cleared request of the timed 2:1 interface.
      - serious
      - Both sides of that interface take a synchronously asserted reset, see each
-       other's reset state, hold the AXI ready outputs low, and answer a transfer
-       caught by a core reset with SLVERR.
-     - bench runs ``reset_axi`` and ``reset_core``
+       other's reset state and hold the AXI ready outputs low. The slave sees a
+       core reset from the first stage of the core's synchronizer, so ready is
+       low within three core cycles of the fall. A transfer accepted before the
+       fall and not yet answered by the core gets SLVERR, and one accepted after
+       it is served once the core runs again.
+     - bench runs ``reset_axi`` and ``reset_core``, whose 48 ``core_rst_n``
+       pulses (1 ns to four core cycles, and 8 to 16 cycles, at random phases)
+       check the ready bound at every AXI edge and every answer
    * - D7
      - One west-fed core clock trunk through the macro row reaches about 4.0 ns
        of insertion against the 3.5 ns cap.

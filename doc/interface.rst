@@ -53,9 +53,9 @@ AXI4-Lite
 The slave accepts one transfer at a time. It raises ``axi_awready`` and
 ``axi_wready`` together once both the address and the data are valid, and
 ``axi_arready`` once the read address is valid. A write and a read that are both
-valid in the same cycle are served write first. The response comes a few core
-cycles later and is held until the master takes it. A register read is answered
-one core cycle later than a register write. Only whole 32-bit words are
+valid in the same cycle are served write first. The response is presented at
+the first AXI edge after the handshake, or one AXI cycle later for a memory
+read that is served, and is held until the master takes it. Only whole 32-bit words are
 addressed (``axi_awaddr[1:0]`` and ``axi_araddr[1:0]`` are ignored). ``axi_wstrb``
 selects the bytes written, in registers and in the matrix.
 
