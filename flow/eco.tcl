@@ -241,6 +241,45 @@ if {!$electrical_round} {
     set_case_analysis 0 [get_ports scan_en]
 }
 
+# LONE REGISTERS ON CLOCK BRANCHES
+# The tree builder can hang a register of an AXI or lane tree on a branch net beside the leaf buffers
+# that the net drives. In r27 u_lane_rx0.lane_buffer_high sat 150 um from clkbuf_1_0 on such a net and
+# its clock pin passed 153.6 ps at tt (limit 150). The first round gives each such register a leaf
+# buffer beside it, which also gives it the leaf stage of the other registers of its tree. This comes
+# after repair, which stops on cells put in after the extraction was read (EST-0104), and rounds 2 and 3
+# repair on the new tree.
+if {$round_number == 1} {
+    set lone 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || ![string match clknet_* [$net getName]]} {
+            continue
+        }
+        set buffers 0
+        set registers {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} {
+                continue
+            }
+            set master [[$iterm getInst] getMaster]
+            if {[$master isSequential]} {
+                lappend registers $iterm
+            } elseif {[string match *__clkbuf_* [$master getName]]} {
+                incr buffers
+            }
+        }
+        if {$buffers < 2} {
+            continue
+        }
+        foreach iterm $registers {
+            set box [[$iterm getInst] getBBox]
+            buffer_loads [list $iterm] $clock_leaf_buffer lone_clock_$lone [list [$box xMin] [$box yMin]]
+            puts "eco: [[$iterm getInst] getName] on [$net getName] given its own leaf buffer"
+            incr lone
+        }
+    }
+    puts "eco: $lone registers on clock branch nets given a leaf buffer"
+}
+
 # Each listed driver takes the smallest larger size of its cell that brings its nets under the limit,
 # as long as its larger input pins keep the nets that drive them under the limit too: in r25's last
 # round five cells taken to their largest size (xnor2_2 to xnor2_4, nor2_2 to nor2_8) loaded their
@@ -267,6 +306,256 @@ proc nets_slew {cell direction} {
     }
     return $worst
 }
+
+# A buffer or inverter at its largest size over the limit drives a long route, so it gets a repeater
+# halfway along the routed path to its farthest load, and the loads beyond that point move to the
+# repeater. In r27 the first round's antenna resizes rerouted crossing_buffer_37_net (buf_16), whose
+# 15 um channel between bank0 and bank1 the incremental global route then found full: the net went
+# round bank1 through the next channel, 0.089 to 0.305 pF, and reached 1.154 ns at ss. Routing it
+# again alone took the same path. The wire is read as a graph of its points, and the repeater goes at
+# the first point past halfway that lies outside every macro, where rows can take it.
+# Orders points by their distance from a.
+proc along {a p q} {
+    set dp [expr {abs([lindex $p 0] - [lindex $a 0]) + abs([lindex $p 1] - [lindex $a 1])}]
+    set dq [expr {abs([lindex $q 0] - [lindex $a 0]) + abs([lindex $q 1] - [lindex $a 1])}]
+    expr {$dp < $dq ? -1 : ($dp > $dq ? 1 : 0)}
+}
+
+# The point of a wire graph nearest to the centre of a pin's box.
+proc nearest {edges box} {
+    set best ""
+    set distance 0
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach point [dict keys $edges] {
+        set d [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+        if {$best eq "" || $d < $distance} {
+            set best $point
+            set distance $d
+        }
+    }
+    return $best
+}
+
+proc route_repeater {pin name} {
+    global eco_slew_buffer
+    set block [ord::get_db_block]
+    set driver [sta::sta_to_db_pin [get_pins $pin]]
+    set net [$driver getNet]
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return 0
+    }
+
+    # WIRE AS A GRAPH
+    # The wire is a set of short paths that meet at vias, inside each other's segments or within a wire
+    # width of each other, so points closer than snap are taken as one, and every segment is split at
+    # each point that lies on it.
+    set snap 300
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set segments {}
+    set points {}
+    set previous ""
+    set junctions {}
+    while {1} {
+        set opcode [$decoder next]
+        if {$opcode == $odb::dbWireDecoder_END_DECODE} {
+            break
+        }
+        if {$opcode == $odb::dbWireDecoder_PATH} {
+            set previous ""
+        } elseif {$opcode == $odb::dbWireDecoder_JUNCTION} {
+            set junction [$decoder getJunctionValue]
+            set previous [expr {[dict exists $junctions $junction] ? [dict get $junctions $junction] : ""}]
+        } elseif {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+            lassign [$decoder getPoint] x y
+            set point ""
+            foreach known $points {
+                if {abs([lindex $known 0] - $x) <= $snap && abs([lindex $known 1] - $y) <= $snap} {
+                    set point $known
+                    break
+                }
+            }
+            if {$point eq ""} {
+                set point [list $x $y]
+                lappend points $point
+            }
+            if {$previous ne "" && $previous ne $point} {
+                lappend segments [list $previous $point]
+            }
+            set previous $point
+        }
+        dict set junctions [$decoder getJunctionId] $previous
+    }
+    set edges {}
+    foreach segment $segments {
+        lassign $segment a b
+        lassign $a xa ya
+        lassign $b xb yb
+        set stops [list $a $b]
+        foreach point $points {
+            lassign $point x y
+            if {$point eq $a || $point eq $b} {
+                continue
+            }
+            if {(abs($xa - $xb) <= $snap && abs($x - $xa) <= $snap && ($y - $ya) * ($y - $yb) < 0)
+                || (abs($ya - $yb) <= $snap && abs($y - $ya) <= $snap && ($x - $xa) * ($x - $xb) < 0)} {
+                lappend stops $point
+            }
+        }
+        set stops [lsort -command [list along $a] $stops]
+        foreach from_point [lrange $stops 0 end-1] to_point [lrange $stops 1 end] {
+            set length [expr {abs([lindex $to_point 0] - [lindex $from_point 0]) + abs([lindex $to_point 1] - [lindex $from_point 1])}]
+            dict lappend edges $from_point [list $to_point $length]
+            dict lappend edges $to_point [list $from_point $length]
+        }
+    }
+    if {[dict size $edges] == 0} {
+        return 0
+    }
+
+    # Paths also meet through a pin's own shape, so each pin joins every point on its box.
+    set centres {}
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        set centre [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set joined 0
+        foreach point [dict keys $edges] {
+            lassign $point x y
+            if {$x >= [$box xMin] - $snap && $x <= [$box xMax] + $snap && $y >= [$box yMin] - $snap && $y <= [$box yMax] + $snap} {
+                set length [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+                dict lappend edges $centre [list $point $length]
+                dict lappend edges $point [list $centre $length]
+                set joined 1
+            }
+        }
+        if {!$joined} {
+            set point [nearest $edges $box]
+            set length [expr {abs([lindex $point 0] - [lindex $centre 0]) + abs([lindex $point 1] - [lindex $centre 1])}]
+            dict lappend edges $centre [list $point $length]
+            dict lappend edges $point [list $centre $length]
+        }
+        dict set centres $iterm $centre
+    }
+
+    # DISTANCES FROM THE DRIVER
+    set start [dict get $centres $driver]
+    set reach [dict create $start 0]
+    set from [dict create]
+    set open [list $start]
+    while {[llength $open] > 0} {
+        set point [lindex $open 0]
+        set open [lrange $open 1 end]
+        foreach edge [dict get $edges $point] {
+            lassign $edge next length
+            set d [expr {[dict get $reach $point] + $length}]
+            if {![dict exists $reach $next] || $d < [dict get $reach $next]} {
+                dict set reach $next $d
+                dict set from $next $point
+                lappend open $next
+            }
+        }
+    }
+    set loads {}
+    set farthest ""
+    foreach iterm [$net getITerms] {
+        if {$iterm eq $driver || [$iterm getIoType] ne "INPUT"} {
+            continue
+        }
+        set point [dict get $centres $iterm]
+        if {![dict exists $reach $point]} {
+            puts "eco: $pin has a load that its wire graph does not reach, no repeater"
+            return 0
+        }
+        set d [dict get $reach $point]
+        lappend loads [list $iterm $d]
+        if {$farthest eq "" || $d > [dict get $reach $farthest]} {
+            set farthest $point
+        }
+    }
+    set half [expr {[dict get $reach $farthest] / 2.0}]
+
+    # REPEATER PLACE
+    set path [list $farthest]
+    while {[dict exists $from [lindex $path 0]]} {
+        set path [linsert $path 0 [dict get $from [lindex $path 0]]]
+    }
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] eq "BLOCK"} {
+            lappend macros [$inst getBBox]
+        }
+    }
+    set margin [expr {5 * [$block getDbUnitsPerMicron]}]
+    set place ""
+    foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
+        set reach_a [dict get $reach $a]
+        set reach_b [dict get $reach $b]
+        if {$reach_b < $half} {
+            continue
+        }
+        lassign $a xa ya
+        lassign $b xb yb
+        set length [expr {$reach_b - $reach_a}]
+        set candidates [list [expr {max(0, $half - $reach_a)}]]
+        foreach box $macros {
+            foreach edge [list [expr {[$box xMin] - $margin}] [expr {[$box xMax] + $margin}]] {
+                if {$xa != $xb && ($edge - $xa) * ($edge - $xb) <= 0} {
+                    lappend candidates [expr {abs($edge - $xa)}]
+                }
+            }
+            foreach edge [list [expr {[$box yMin] - $margin}] [expr {[$box yMax] + $margin}]] {
+                if {$ya != $yb && ($edge - $ya) * ($edge - $yb) <= 0} {
+                    lappend candidates [expr {abs($edge - $ya)}]
+                }
+            }
+        }
+        lappend candidates $length
+        foreach offset [lsort -real $candidates] {
+            if {$offset < $half - $reach_a || $offset > $length} {
+                continue
+            }
+            set fraction [expr {$length > 0 ? double($offset) / $length : 0.0}]
+            set x [expr {round($xa + ($xb - $xa) * $fraction)}]
+            set y [expr {round($ya + ($yb - $ya) * $fraction)}]
+            set inside 0
+            foreach box $macros {
+                if {$x > [$box xMin] - $margin && $x < [$box xMax] + $margin
+                    && $y > [$box yMin] - $margin && $y < [$box yMax] + $margin} {
+                    set inside 1
+                    break
+                }
+            }
+            if {!$inside} {
+                set place [list $x $y]
+                set place_reach [expr {$reach_a + $offset}]
+                break
+            }
+        }
+        if {$place ne ""} {
+            break
+        }
+    }
+    if {$place eq ""} {
+        return 0
+    }
+    set moved {}
+    foreach load $loads {
+        if {[lindex $load 1] > $place_reach} {
+            lappend moved [lindex $load 0]
+        }
+    }
+    if {[llength $moved] == 0} {
+        return 0
+    }
+    buffer_loads $moved $eco_slew_buffer $name $place
+    puts [format "eco: %s repeated by %s at (%.1f, %.1f) um, %d of %d loads beyond it, %.0f of %.0f um along its route" \
+        $pin $name {*}[lmap value $place {expr {$value / 1000.0}}] [llength $moved] [llength $loads] \
+        [expr {$place_reach / 1000.0}] [expr {2 * $half / 1000.0}]]
+    return 1
+}
+
 list_slew_drivers
 set upsized 0
 set slew_buffers 0
@@ -334,7 +623,21 @@ for {set pass 1} {$pass <= 3} {incr pass} {
             incr upsized
         } else {
             replace_cell [get_cells $cell] $original
-            puts "eco: $cell $master kept, no size mends its slew"
+            set repeated 0
+            foreach pin [dict keys $pins] {
+                set name slew_repeater_${round_number}_$slew_buffers
+                if {[catch {route_repeater $pin $name} done]} {
+                    puts "eco: no repeater for $pin: $done"
+                    set done 0
+                }
+                if {$done} {
+                    incr slew_buffers
+                    incr repeated
+                }
+            }
+            if {$repeated == 0} {
+                puts "eco: $cell $master kept, no size mends its slew"
+            }
         }
     }
     if {$fresh == 0} {
