@@ -580,8 +580,8 @@ clock gate copy             0.478      0.000      3.294
 =========================== ========== ========== ==========
 
 The placement estimate is pessimistic for this tree. Routed and extracted, r23's
-final layout has 3.102 ns of insertion and 0.666 ns of skew at ss, and r26's
-3.104 ns and 0.641 ns. The
+final layout has 3.102 ns of insertion and 0.666 ns of skew at ss, r26's
+3.104 ns and 0.641 ns, and r29's 3.109 ns and 0.638 ns. The
 lone-register leaves of the sparse regions, a ``clkbuf_8`` for one or two
 registers, are the earliest sinks and set the skew. The trials and the stage
 listings are in ``runs/r23_core_tree.rst``.
@@ -673,10 +673,21 @@ the nets that drive its inputs stay within 0.45 ns: those nets are routed
 again when the resized cell moves (r25: cells taken to their largest size
 left their fan-in nets at up to 1.13 ns). A logic driver that no size mends
 keeps its cell and gets a ``buf_8`` at its output that takes the net's loads.
+A buffer or inverter that no size mends drives a long route, so it gets a
+``buf_8`` repeater at the first point past half of the routed path to its
+farthest load that lies outside the macros, and the loads beyond that point
+move to it. In r27 antenna resizes in the first round rerouted
+``crossing_buffer_37_net``. The incremental global route found the 15 um
+channel between bank0 and bank1 full, so the net went round bank1 through the
+next channel (0.089 to 0.305 pF, 1.154 ns at ss), and routing it again alone
+took the same path. The first round also gives a register that the tree
+builder hung on a branch net of an AXI or lane tree, beside the leaf buffers
+of that net, a leaf buffer of its own (r27: ``u_lane_rx0.lane_buffer_high``
+at 153.6 ps of clock slew at tt, against 150).
 After the third round, up to three electrical rounds run on its database:
 each runs no timing repair and no ``shift`` hold cells, mends only what its
 own extraction shows over a slew, capacitance or antenna limit, and the
-first with nothing to mend ends the ECO (r26: round 4 buffered two drivers,
+first with nothing to mend ends the ECO (r29: round 4 resized one driver,
 round 5 found nothing). New and resized cells are legalized among locked
 unchanged cells; freeing the unchanged cells within 10 um of them moved 2,862
 cells, rerouted 741 nets and left -1.001 ns (a trial of r21), so it is not

@@ -39,6 +39,9 @@ r23   aead571     GDS, sign-off    +0.239    0.000      +0.067    1         0   
 r24   a9ceccd+    GDS, sign-off    +0.312    0.000      +0.068    1         0     see record     ``r24_miss_fixes.rst``
 r25   d408001     GDS, sign-off    +0.205    0.000      +0.084    1         0     see record     ``r25_clean_signoff.rst``
 r26   0980fcb     GDS, sign-off    +0.282    0.000      +0.068    1         0     see record     ``r26_clean_signoff.rst``
+r27   66ddc58     GDS, sign-off    +0.042    0.000      +0.067    1         0     see record     ``r29_clean_signoff.rst``
+r28   b782808     ECO, stopped     +0.123    0.000      +0.068    1         0     see record     ``r29_clean_signoff.rst``
+r29   87b5dc5     GDS, sign-off    +0.051    0.000      +0.069    1         0     see record     ``r29_clean_signoff.rst``
 ===== =========== ================ ========= ========== ========= ========= ===== ============== ===========================
 
 r01, r02 and r05 were built with ``TAPS_PER_BRANCH`` = 4, the others with 3.
@@ -53,7 +56,11 @@ clean ``make signoff`` of release 1.0, and r23 the first clean run of release
 1.1's clock tree. r24 (marked ``+``) started at b5076f1 and was fast-forwarded to
 a9ceccd before its ECO stage (``r24_miss_fixes.rst``). r25 is the clean ``make
 signoff`` of d408001, and r26 that of 0980fcb, the run of record of release
-1.1 (r23 had been its first candidate). r08, r09 and r10 have
+1.1 (r23 had been its first candidate). r27 is the ``make signoff`` of the
+AXI slave's core reset change, r28 (stopped in its ECO once r27 had shown its
+misses, with r27's placement and routing) that of the finished bench, and r29
+the clean ``make signoff`` of 87b5dc5; r28's figures are its extracted route
+before the ECO. r08, r09 and r10 have
 20, 30 and 40 um channels; they ran the flow of 718bb24 (marked ``*``) before
 it added the repair margins and the antenna step at global route.
 The area is the design area that OpenROAD reports after repair (standard

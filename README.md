@@ -6,62 +6,64 @@ residual on four 8b/10b lanes, captures 1,024 samples of each stream into four
 SRAM banks, splits both into 64 subbands with a polyphase filter and a
 streaming FFT, updates a normalized LMS estimate of the leakage in each bin,
 and fits eight complex tap weights that it loads into the canceller's DAC bank.
-It is one flat block in sky130hd at 82 MHz, with about 41,700 standard cells and
+It is one flat block in sky130hd at 82 MHz, with about 41,760 standard cells and
 seven SRAM macros in a 4:1 strip.
 
-![units of the r26 layout](runs/r26_units.png)
+![units of the r29 layout](runs/r29_units.png)
 
-*Run r26's finished layout (4,575 x 1,160 um): standard cells coloured by unit, the seven SRAMs named, the core clock trunks, spines and taps in black.*
+*Run r29's finished layout (4,575 x 1,160 um): standard cells coloured by unit, the seven SRAMs named, the core clock trunks, spines and taps in black.*
 
 ## Status
 
-**Not signed off.** r26 is the run of record: `make signoff` in a fresh clone
-of commit 0980fcb, end to end without a stop (`runs/r26_clean_signoff.rst`).
-Its verdict is `SIGNOFF OPEN` with 28 checks passed, none failed, and `goals`
-open under its pending row. `runs/signoff.csv` holds its figures. Every own
-check passes, among them `clock_report` with `core_clk` at 3.104 ns of
-insertion and 0.641 ns of skew, routed and extracted at ss, against the
-chip's 3.5 ns and 0.7 ns caps.
+**Not signed off.** r29 is the run of record: `make signoff` in a fresh clone
+of commit 87b5dc5, end to end without a stop (`runs/r29_clean_signoff.rst`).
+Its verdict is `SIGNOFF OPEN` with 28 checks passed, none failed, and
+`goals` open under its pending row. `runs/signoff.csv` holds its figures. Every
+own check passes, among them `clock_report` with `core_clk` at 3.109 ns of
+insertion and 0.638 ns of skew, routed and extracted at ss, against the chip's
+3.5 ns and 0.7 ns caps.
 
 Open, in `signoff/pending`: the die, 5.31 mm2 against the 5.08 mm2 goal (one
 row of SRAMs with the bin update's crossings cannot reach it after three
 outline attempts).
 
-Since r23, the first run of the inverter-repeated core clock tree
-(`runs/r23_core_tree.rst`), commits b5076f1 to eebf2bc mended the clock pin
-slew at tt, a macro output's capacitance, a met1 side-area antenna ratio and
-the slew misses that the ECO's own resizing left (`runs/r24_miss_fixes.rst`,
-`runs/r25_clean_signoff.rst`). In r26 the ECO took five rounds: three timing
-rounds, one electrical round that buffered two drivers, and one that found
-nothing to mend.
+Since release 1.1 (r26, below), the AXI slave keeps its ready outputs low from
+three core cycles after `core_rst_n` falls, for a pulse of any width and
+phase, and serves a transfer accepted after the fall once the core runs again
+(RTL freeze, below). The locked limits plan 38,000 cells, so the `size` check
+allows 57,000. The ECO gives a register that the tree builder hung on a branch
+net of a lane or AXI tree a leaf buffer of its own, and puts a repeater on a
+long route whose driver no size mends; r27, the first layout of the new RTL,
+had failed on one of each (`runs/r29_clean_signoff.rst`).
 
 ## Targets
 
-Figures are from r26 (commit 0980fcb), its sign-off run and own checks on the
+Figures are from r29 (commit 87b5dc5), its sign-off run and own checks on the
 final layout, unless the row says otherwise.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| iteration, last captured sample to `tap_load` | 5,400 cycles | 4,295 cycles at 3 taps per branch | bench `workload`, r26 |
-| latency spread over 20 resets | 12.195 ns | 10.792 ns, RTL and final netlist (`runs/latency_results.rst`) | r26 |
-| setup, `func` | 0 ns | +0.282 ns at ss (bin update), +4.448 ns at tt | r26 |
-| hold, `func` | 0 ns | +0.068 ns at ff, +0.195 ns at ss | r26 |
-| hold, `shift` | 0 ns | +0.055 ns at ff, +0.268 ns at ss | r26 |
-| `core_clk` insertion / skew | 3.5 / 0.7 ns | 3.104 / 0.641 ns | r26 |
-| lane trees insertion / skew | 3.0 / 0.5 ns | at most 2.037 / 0.369 ns | r26 |
-| `axi_clk` balance to `core_clk` | 0.3 ns | 0.004 ns ahead | r26 |
-| clock pin slew at tt | 150 ps | 139.9 ps | r26 sign-off run |
-| Gray pointers, launch to first synchronizer flop | 6.0 ns | at most 1.567 ns ss (`runs/gray_bus_report.txt`) | r26 |
-| Gray pointer bit-to-bit spread | 2.0 ns | at most 0.286 ns ss | r26 |
-| elastic storage to core read register | 10 ns | at most 3.527 ns ss | r26 |
-| slew, capacitance, fanout | 0.75 ns and the Liberty limits | no pin over; worst slew 0.656 ns at an SRAM address pin, worst capacitance 17.9 fF against 27.6 | r26 sign-off run |
-| antenna ratios | the PDK's | no net over | r26 sign-off run |
-| scan chains, 0011 flush | 8 chains | 8 chains, 7,894 flops, pass on the final netlist | r26 |
-| control outputs known after reset | no X | pass on the final netlist | r26 |
-| static IR drop per rail | 3% | 0.85% (VGND), 0.54% (VPWR) | r26 sign-off run |
-| utilization, outline | 46%, 4:1 | 47.1%, core 4,554 x 1,137 um (4.0:1) | r26 |
-| die, outline goal | 5.08 mm2 | 5.305 mm2 (4,575 x 1,160 um) (**miss**) | r26 |
-| standard cells (estimate) | about 38,000 | 41,701 after synthesis at 3 taps per branch | r26 |
+| iteration, last captured sample to `tap_load` | 5,400 cycles | 4,294 cycles at 3 taps per branch | bench `workload`, r29 |
+| latency spread over 20 resets | 12.195 ns | 10.792 ns, RTL and final netlist (`runs/latency_results.rst`) | r29 |
+| AXI ready after `core_rst_n` falls | low from 3 core cycles | met on 48 pulses of 1 ns to 16 core cycles in each of two bench runs, every answer as the interface states | bench `reset_core`, seeds 1 and 5 |
+| setup, `func` | 0 ns | +0.051 ns at ss (bin update), +4.412 ns at tt | r29 |
+| hold, `func` | 0 ns | +0.069 ns at ff, +0.185 ns at ss | r29 |
+| hold, `shift` | 0 ns | +0.056 ns at ff, +0.345 ns at ss | r29 |
+| `core_clk` insertion / skew | 3.5 / 0.7 ns | 3.109 / 0.638 ns | r29 |
+| lane trees insertion / skew | 3.0 / 0.5 ns | at most 2.032 / 0.110 ns | r29 |
+| `axi_clk` balance to `core_clk` | 0.3 ns | 0.036 ns ahead | r29 |
+| clock pin slew at tt | 150 ps | 135.6 ps | r29 sign-off run |
+| Gray pointers, launch to first synchronizer flop | 6.0 ns | at most 1.508 ns ss (`runs/gray_bus_report.txt`) | r29 |
+| Gray pointer bit-to-bit spread | 2.0 ns | at most 0.241 ns ss | r29 |
+| elastic storage to core read register | 10 ns | at most 3.579 ns ss | r29 |
+| slew, capacitance, fanout | 0.75 ns and the Liberty limits | no pin over; worst slew 0.626 ns at an SRAM address pin, worst capacitance 12.3 fF against 27.6 | r29 sign-off run |
+| antenna ratios | the PDK's | no net over | r29 sign-off run |
+| scan chains, 0011 flush | 8 chains | 8 chains of 987, 7,896 flops, pass on the final netlist | r29 |
+| control outputs known after reset | no X | pass on the final netlist | r29 |
+| static IR drop per rail | 3% | 0.85% (VGND), 0.54% (VPWR) | r29 sign-off run |
+| utilization, outline | 46%, 4:1 | 47.1%, core 4,554 x 1,137 um (4.0:1) | r29 |
+| die, outline goal | 5.08 mm2 | 5.305 mm2 (4,575 x 1,160 um) (**miss**) | r29 |
+| standard cells | 38,000 planned; the `size` check allows 1.5 times, 57,000 | 41,580 as the `size` check counts them (buffers and ties aside), 41,759 after synthesis, at 3 taps per branch | r29 sign-off run |
 
 Timing figures that include an SRAM arc rest on the typical-only SRAM model and
 are estimates. Runs and their records are in `runs/runs.rst`.
@@ -110,23 +112,28 @@ documents, no flow file changed), gave `SIGNOFF FAIL hebe (not signed off):
 the die-area goal, open under its pending row in the normal run, counts as a
 failure in a release run (`runs/r26_clean_signoff.rst`).
 
-Tags are not kept, so no `v1.1` tag is set. The hand-off views (`make
-handoff`), the integration notes' insertion table and model margins, the
-Gray-bus report, the latency results and the layout picture are from r26's
-layout.
+Tags are not kept, so no `v1.1` tag is set. Release 1.1's hand-off views,
+Gray-bus report, latency results and picture were made from r26's layout.
+The committed ones, and the integration notes' tables, are now r29's.
 
 ## RTL freeze
 
-The RTL has been frozen since commit b9e5af6. After the freeze declared at
-commit 555ac40, two changes were made, each with r13's timing report as its
-reason: register reads start the read multiplexer from a core register, one
-cycle later than before, and the memory read multiplexer is selected by a core
-register that holds the accepted request's region. The bench, coverage and
-mutants pass on it in r26's sign-off run.
+The RTL has been frozen since commit 66ddc58. That commit changes the AXI
+slave's handling of a core reset: the slave takes the reset from the first
+stage of the core's synchronizer, so `axi_awready` and `axi_arready` are low
+from three core cycles after `core_rst_n` falls, for a pulse of any width and
+phase, and a transfer accepted after the fall is held and served once the core
+runs again (Hebe-SIC interface, AXI4-Lite). It adds two registers to the slave.
+Before it, the RTL had been frozen since commit b9e5af6, and after the freeze
+declared at commit 555ac40 two changes were made, each with r13's timing
+report as its reason: register reads start the read multiplexer from a core
+register, one cycle later than before, and the memory read multiplexer is
+selected by a core register that holds the accepted request's region. The
+bench, coverage and mutants pass on the RTL of 66ddc58 in r29's sign-off run.
 
 | figure | value | source |
 |---|---|---|
-| standard cells after synthesis | 41,701 cells | synthesis report, r26 |
+| standard cells after synthesis | 41,759 cells (41,766 with the seven SRAMs) | synthesis report, r29 |
 | standard cells as placed (scan flops and taps in, before repair) | 427,954 um2 | floorplan report, r17 |
 | macros | 1,804,117 um2 | seven SRAMs |
 | core at 46% utilization and 4:1, from the placed cells | 4,457 x 1,114 um (4.97 mm2); die 4,477 x 1,134 um (5.08 mm2) | floorplan report |
@@ -168,7 +175,7 @@ KLayout with its Python module, Python 3 and the sky130A PDK with
 | `make eco` | three ECO rounds on the routed database's extraction, with the `shift` hold cells and the antenna diodes, then up to three electrical rounds until one has nothing to mend |
 | `make finish` | fill, final database, netlist, extraction and GDS |
 | `make own-checks` | the project's own checks on the final layout: clock report, clock parity and its self-test, Gray-bus and release-path reports, floorplan, scan flush, four-state run |
-| `make signoff` | every stage as its keys demand, the whole `signoff run signoff/hebe.toml`, then `make own-checks` (r26 took 2 h 20 min from synthesis to the end of the own checks, at the pinned thread counts) |
+| `make signoff` | every stage as its keys demand, the whole `signoff run signoff/hebe.toml`, then `make own-checks` (r29 took 2 h 16 min from synthesis to the end of the own checks, at the pinned thread counts, beside other jobs) |
 | `make handoff` | the hand-off views from the final database into `build/handoff` (GDS, abstract LEF, netlists, SPEF at three RC corners, self-contained SDC per mode and corner, timing models), each checked |
 | `make gray-bus-report` | `runs/gray_bus_report.txt` from the final layout at ss and ff |
 | `make latency-table` | `runs/latency_results.rst`, the bench's 20-reset latency run on the RTL and on the final netlist |
