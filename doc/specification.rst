@@ -374,9 +374,8 @@ Every reset is asynchronous, active low, and released through a two-stage reset
 synchronizer in its own domain. A reset of one domain does this:
 
 - ``core_rst_n``: clears the core, both sides of every elastic buffer, the tap
-  accumulators and ``tap_weight``. An AXI transfer accepted before it falls and
-  not yet answered is answered with SLVERR, and one accepted after it falls is
-  served once the core runs again (Hebe-SIC interface, AXI4-Lite).
+  accumulators and ``tap_weight``. AXI transfers in flight are answered as the
+  interface states (Hebe-SIC interface, AXI4-Lite).
 - ``axi_rst_n``: clears the AXI slave. Core registers keep their values. A write
   presented when ``axi_rst_n`` falls may be performed, whether or not its
   handshake completed, and its response is dropped.
