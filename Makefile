@@ -252,6 +252,8 @@ OWN_CHECKS_MAKE = $(MAKE)
 SIGNOFF_OUT ?= build/signoff/whole
 FINAL_ODB := $(FLOW_BUILD)/6_final.odb
 FINAL_NETLIST := $(FLOW_BUILD)/6_final.v
+FINAL_GDS := $(FLOW_BUILD)/6_final.gds
+FINAL_DEF := $(FLOW_BUILD)/6_final.def
 CHAIN_FILE := $(FLOW_BUILD)/reports/scan_chains.txt
 
 .PHONY: signoff own-checks
@@ -272,7 +274,15 @@ own-checks: $(STAMPS)/finish.$(FINISH_KEY)
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(FINAL_ODB) || status=1; \
 	$(PYTHON) scripts/scan_shift_sim.py $(FINAL_NETLIST) --chains $(CHAIN_FILE) || status=1; \
 	$(PYTHON) scripts/xprop_sim.py --netlist $(FINAL_NETLIST) || status=1; \
+	$(PYTHON_EXE) scripts/antenna_gds.py $(FINAL_GDS) --top $(DESIGN_TOP) --def $(FINAL_DEF) \
+	    --report $(FLOW_BUILD)/reports/antenna_gds.txt || status=1; \
 	exit $$status
+
+# Antenna ratios on the final GDS, the SRAMs' own metal and gates included (scripts/antenna_gds.py).
+.PHONY: antenna-gds
+antenna-gds: $(STAMPS)/finish.$(FINISH_KEY)
+	$(PYTHON_EXE) scripts/antenna_gds.py $(FINAL_GDS) --top $(DESIGN_TOP) --def $(FINAL_DEF) \
+	    --report $(FLOW_BUILD)/reports/antenna_gds.txt
 
 
 # HAND-OFF REPORTS

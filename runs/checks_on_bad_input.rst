@@ -32,4 +32,9 @@ check                        bad input                                          
 ``clock_report.tcl``         tree with a tap of its own for a lone leaf buffer (trial on r22's placement)   ``FAIL core_clk back-to-back clock buffers clock_tap_north_0_0 -> clock_leaf_north_0_0`` and 18 more pairs
 bench ``reset_lane``         mutant 104 (capture left armed after an abandon)                               ``CAPTURE_TIME moved from 15481 to 22173 after re-lock without a START``
 bench ``marker_error``       mutant 95 (``write_pointer[1]`` of lane 2 stuck at 1)                          ``LANE_ERROR 0x1211 after lane 2 re-locked from a reset cut into code errors``
+``antenna_gds_selftest.py``  ``antenna_gds.py`` whose layers other than the gate were not declared as       ``long exit 0 (expected 1), ratio None (expected 4273)  WRONG``, FAIL
+                             conductors on their own, so no net reached its metal
+``antenna_gds_selftest.py``  ``antenna_gds.py`` with a variable named as its diffusion layer, which         ``diode exit 1 (expected 0)  WRONG``, FAIL
+                             carried the first net's diffusion area to every later net
+``antenna_gds.py``           an expression that KLayout cannot evaluate (``net.circuit``)                   ``cannot run: the canary layout gave None on li1, expected 133.7``, exit 2
 ============================ ============================================================================== =====================================================================================================================================================

@@ -28,6 +28,7 @@ step coverage-mutants signoff run signoff/hebe.toml --only coverage,mutants -j 8
 step model make model
 step cases make cases
 step xprop make xprop
+step antenna-selftest ${PYTHON_EXE:-python3} scripts/antenna_gds_selftest.py build/checks/antenna_selftest
 
 # FLOW THROUGH PLACEMENT
 step flow make flow-ci
