@@ -655,6 +655,27 @@ that leaves violations (6 iterations on 330 changed nets in a trial of r21).
 In r17 every diode went in after detailed routing, and 1,292 diodes left 1,366
 routing violations that the router did not clear.
 
+The kit's cell LEF gives the diode cell's pin an ``ANTENNAGATEAREA`` of
+0.4347 um2 beside its diffusion, though the cell has no gate. The antenna
+checker added that area to the gates of every net with a diode and took the
+ratio over the sum, so each diode seemed to lower the ratio as well as raise
+the limit. The route stage therefore takes the diode's gate area out of the
+database before the repair at global route, and the ECO does so again; every
+later check, the sign-off one included, reads that database. In r30 (commit
+8c1fded, before this) ``net3711``, driven by a ``buf_16`` with one diode,
+passed ``check_antennas`` at a met3 ratio of 1,294, while on the GDS its met3
+side area was 4,833 times the gate area at ``_43679_/A1`` against a limit of
+4,199, and two more gates missed (``runs/r31_antenna_diodes.rst``). Judged by the
+diffusion alone, repair at global route in r31 put in 1,630 diodes and 223
+jumpers and left 10 nets (r30: 1,159 and 220, one net), detailed routing left
+40 (r30: 45), and the first ECO round resized 39 of the 47 gates under them
+and left none; r31's GDS has no gate over the limit.
+
+The project's ``scripts/antenna_gds.py`` judges the final GDS itself, the
+SRAMs' own metal and gates included, which the sign-off check, reading the
+SRAMs' LEFs, does not see (``scripts/README.rst``, Method). ``make signoff``
+runs it among the own checks.
+
 ECO
 ---
 

@@ -57,6 +57,11 @@ foreach name $sram_masters {
     }
 }
 
+# The route stage took the diode cell's gate area out of the database (flow/route.tcl, DIODE ANTENNA
+# VIEW); it is taken out again here, so that the diodes put in here are judged by their diffusion alone.
+# createDefaultAntennaModel sets the pin's model back to empty.
+[[[ord::get_db] findMaster $diode_cell] findMTerm DIODE] createDefaultAntennaModel
+
 source flow/clock_balance.tcl
 
 proc report_slack {path} {

@@ -36,6 +36,16 @@ foreach name $sram_masters {
     }
 }
 
+# DIODE ANTENNA VIEW
+# The kit's cell LEF gives the diode cell's DIODE pin an ANTENNAGATEAREA of 0.4347 um2 beside its
+# ANTENNADIFFAREA, but the cell has no transistor gate. The antenna checker adds that area to the gates
+# of every net that holds a diode and judges the ratio over the sum, so each diode seemed to cut the
+# ratio as well as raise the limit, and a net could pass check_antennas while its gates missed on the
+# GDS. The database keeps the diode's diffusion and no gate area; repair and every later check judge
+# the true ratio.
+# createDefaultAntennaModel sets the pin's model back to empty.
+[[[ord::get_db] findMaster $diode_cell] findMTerm DIODE] createDefaultAntennaModel
+
 proc report_slack {path} {
     set summary [open $path w]
     foreach scene {ss ff} {
