@@ -104,7 +104,8 @@ yet.
        ``runs/r20_clean_signoff.rst``). Met with the inverter-repeated tree
        of C1 to C5: 3.102 ns and 0.666 ns in r23 (``runs/r23_core_tree.rst``),
        3.104 ns and 0.641 ns in r26 (release 1.1), 3.109 ns and 0.638 ns
-       in r29, the run of record (``runs/r29_clean_signoff.rst``)
+       in r29 (``runs/r29_clean_signoff.rst``), 3.107 ns and 0.619 ns in r31,
+       the run of record (``runs/r31_antenna_diodes.rst``)
    * - D8
      - ``set_max_delay -datapath_only`` is not an OpenSTA option.
      - minor
@@ -131,8 +132,8 @@ yet.
      - ``scripts/clock_report.tcl``: 0.765 ns early routed in r13 (balanced on
        LEF wire figures), 0.222 ns late routed in r14 with the fitted wire model,
        0.247 ns early in r20, 0.087 ns early in r22, 0.002 ns late in r23,
-       0.004 ns early in r26, 0.036 ns early in r29, the run of record
-       (limit 0.3)
+       0.004 ns early in r26, 0.036 ns early in r29 and in r31, the run of
+       record (limit 0.3)
    * - D11
      - The lane-to-snapshot latency had no stated reference, so the 20-reset
        test could not be judged.
@@ -229,7 +230,8 @@ yet.
      - ``shift`` hold at ss and ff and the ``shift`` port skew in the sign-off
        runs of ``runs/r23_core_tree.rst``, ``runs/r26_clean_signoff.rst`` and
        ``runs/r29_clean_signoff.rst`` (r29: +0.345 ns at ss, +0.056 ns at ff,
-       port skew 0.532 ns)
+       port skew 0.532 ns) and ``runs/r31_antenna_diodes.rst`` (r31: +0.351 ns
+       at ss, +0.064 ns at ff, port skew 0.563 ns)
    * - T1
      - The core skew (0.647 ns at the clock tree stage) carries the late
        derate on both ends. With the early derate on the earliest sink and no
@@ -242,7 +244,8 @@ yet.
        late derated spread is not settled here: *open*.
      - ``scripts/clock_report.tcl`` and ``func`` hold at ss, tt and ff in the
        sign-off runs of ``runs/r23_core_tree.rst``,
-       ``runs/r26_clean_signoff.rst`` and ``runs/r29_clean_signoff.rst``
+       ``runs/r26_clean_signoff.rst``, ``runs/r29_clean_signoff.rst`` and
+       ``runs/r31_antenna_diodes.rst``
    * - T2
      - In ``shift`` the core multiplexer's ``scan_clk`` input had delay cells
        that the AXI multiplexer's lacked, so ``axi_clk`` led ``core_clk`` by

@@ -42,6 +42,8 @@ r26   0980fcb     GDS, sign-off    +0.282    0.000      +0.068    1         0   
 r27   66ddc58     GDS, sign-off    +0.042    0.000      +0.067    1         0     see record     ``r29_clean_signoff.rst``
 r28   b782808     ECO, stopped     +0.123    0.000      +0.068    1         0     see record     ``r29_clean_signoff.rst``
 r29   87b5dc5     GDS, sign-off    +0.051    0.000      +0.069    1         0     see record     ``r29_clean_signoff.rst``
+r30   8c1fded     GDS              +0.049    0.000      +0.069    1         n/a   see record     ``r31_antenna_diodes.rst``
+r31   372c034*    GDS, sign-off    +0.231    0.000      +0.080    1         0     see record     ``r31_antenna_diodes.rst``
 ===== =========== ================ ========= ========== ========= ========= ===== ============== ===========================
 
 r01, r02 and r05 were built with ``TAPS_PER_BRANCH`` = 4, the others with 3.
@@ -60,7 +62,10 @@ signoff`` of d408001, and r26 that of 0980fcb, the run of record of release
 AXI slave's core reset change, r28 (stopped in its ECO once r27 had shown its
 misses, with r27's placement and routing) that of the finished bench, and r29
 the clean ``make signoff`` of 87b5dc5; r28's figures are its extracted route
-before the ECO. r08, r09 and r10 have
+before the ECO. r30 is ``make finish`` of 8c1fded from an empty build folder,
+with the flow's own extraction after finishing and no sign-off run. r31 (marked
+``*``) ran the flow of 372c034 from the clock tree on, after r30's stages, and
+``make signoff``; it is the run of record. r08, r09 and r10 have
 20, 30 and 40 um channels; they ran the flow of 718bb24 (marked ``*``) before
 it added the repair margins and the antenna step at global route.
 The area is the design area that OpenROAD reports after repair (standard

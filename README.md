@@ -9,19 +9,28 @@ and fits eight complex tap weights that it loads into the canceller's DAC bank.
 It is one flat block in sky130hd at 82 MHz, with about 41,760 standard cells and
 seven SRAM macros in a 4:1 strip.
 
-![units of the r29 layout](runs/r29_units.png)
+![units of the r31 layout](runs/r31_units.png)
 
-*Run r29's finished layout (4,575 x 1,160 um): standard cells coloured by unit, the seven SRAMs named, the core clock trunks, spines and taps in black.*
+*Run r31's finished layout (4,575 x 1,160 um): standard cells coloured by unit, the seven SRAMs named, the core clock trunks, spines and taps in black.*
 
 ## Status
 
-**Not signed off.** r29 is the run of record: `make signoff` in a fresh clone
-of commit 87b5dc5, end to end without a stop (`runs/r29_clean_signoff.rst`).
-Its verdict is `SIGNOFF OPEN` with 28 checks passed, none failed, and
-`goals` open under its pending row. `runs/signoff.csv` holds its figures. Every
-own check passes, among them `clock_report` with `core_clk` at 3.109 ns of
-insertion and 0.638 ns of skew, routed and extracted at ss, against the chip's
-3.5 ns and 0.7 ns caps.
+**Not signed off.** r31 is the run of record: the flow of commit 372c034
+from the clock tree on, after r30's stages of 8c1fded, whose keys are the
+same, then `make signoff` (`runs/r31_antenna_diodes.rst`). Its verdict is
+`SIGNOFF OPEN` with 27 checks passed, none failed, `goals` open under its
+pending row and `lock` not applicable in the build's checkout; `--only lock`
+passed in the project's checkout. `runs/signoff.csv` holds its figures. Every
+own check passes, among them `clock_report` with `core_clk` at 3.107 ns of
+insertion and 0.619 ns of skew, routed and extracted at ss, against the chip's
+3.5 ns and 0.7 ns caps, and `antenna_gds`, which finds no gate over the
+antenna limit on the GDS with the SRAMs' own metal and gates.
+
+The flow now judges an antenna diode by its diffusion alone: the kit's cell
+LEF also gives the diode's pin a gate area, which made each diode seem to
+lower the ratio, and r30 (the layout of 8c1fded) had three gates over the
+limit on its GDS while the sign-off check passed (Hebe-SIC specification,
+Antennas).
 
 Open, in `signoff/pending`: the die, 5.31 mm2 against the 5.08 mm2 goal (one
 row of SRAMs with the bin update's crossings cannot reach it after three
@@ -38,32 +47,32 @@ had failed on one of each (`runs/r29_clean_signoff.rst`).
 
 ## Targets
 
-Figures are from r29 (commit 87b5dc5), its sign-off run and own checks on the
-final layout, unless the row says otherwise.
+Figures are from r31 (the flow of commit 372c034), its sign-off run and own
+checks on the final layout, unless the row says otherwise.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| iteration, last captured sample to `tap_load` | 5,400 cycles | 4,294 cycles at 3 taps per branch | bench `workload`, r29 |
-| latency spread over 20 resets | 12.195 ns | 10.792 ns, RTL and final netlist (`runs/latency_results.rst`) | r29 |
+| iteration, last captured sample to `tap_load` | 5,400 cycles | 4,294 cycles at 3 taps per branch | bench `workload`, r31 |
+| latency spread over 20 resets | 12.195 ns | 10.792 ns, RTL and final netlist (`runs/latency_results.rst`) | r31 |
 | AXI ready after `core_rst_n` falls | low from 3 core cycles | met on 48 pulses of 1 ns to 16 core cycles in each of two bench runs, every answer as the interface states | bench `reset_core`, seeds 1 and 5 |
-| setup, `func` | 0 ns | +0.051 ns at ss (bin update), +4.412 ns at tt | r29 |
-| hold, `func` | 0 ns | +0.069 ns at ff, +0.185 ns at ss | r29 |
-| hold, `shift` | 0 ns | +0.056 ns at ff, +0.345 ns at ss | r29 |
-| `core_clk` insertion / skew | 3.5 / 0.7 ns | 3.109 / 0.638 ns | r29 |
-| lane trees insertion / skew | 3.0 / 0.5 ns | at most 2.032 / 0.110 ns | r29 |
-| `axi_clk` balance to `core_clk` | 0.3 ns | 0.036 ns ahead | r29 |
-| clock pin slew at tt | 150 ps | 135.6 ps | r29 sign-off run |
-| Gray pointers, launch to first synchronizer flop | 6.0 ns | at most 1.508 ns ss (`runs/gray_bus_report.txt`) | r29 |
-| Gray pointer bit-to-bit spread | 2.0 ns | at most 0.241 ns ss | r29 |
-| elastic storage to core read register | 10 ns | at most 3.579 ns ss | r29 |
-| slew, capacitance, fanout | 0.75 ns and the Liberty limits | no pin over; worst slew 0.626 ns at an SRAM address pin, worst capacitance 12.3 fF against 27.6 | r29 sign-off run |
-| antenna ratios | the PDK's | no net over | r29 sign-off run |
-| scan chains, 0011 flush | 8 chains | 8 chains of 987, 7,896 flops, pass on the final netlist | r29 |
-| control outputs known after reset | no X | pass on the final netlist | r29 |
-| static IR drop per rail | 3% | 0.85% (VGND), 0.54% (VPWR) | r29 sign-off run |
-| utilization, outline | 46%, 4:1 | 47.1%, core 4,554 x 1,137 um (4.0:1) | r29 |
-| die, outline goal | 5.08 mm2 | 5.305 mm2 (4,575 x 1,160 um) (**miss**) | r29 |
-| standard cells | 38,000 planned; the `size` check allows 1.5 times, 57,000 | 41,580 as the `size` check counts them (buffers and ties aside), 41,759 after synthesis, at 3 taps per branch | r29 sign-off run |
+| setup, `func` | 0 ns | +0.231 ns at ss (bin update), +4.416 ns at tt | r31 |
+| hold, `func` | 0 ns | +0.080 ns at ff, +0.180 ns at ss | r31 |
+| hold, `shift` | 0 ns | +0.064 ns at ff, +0.351 ns at ss | r31 |
+| `core_clk` insertion / skew | 3.5 / 0.7 ns | 3.107 / 0.619 ns | r31 |
+| lane trees insertion / skew | 3.0 / 0.5 ns | at most 2.035 / 0.107 ns | r31 |
+| `axi_clk` balance to `core_clk` | 0.3 ns | 0.036 ns ahead | r31 |
+| clock pin slew at tt | 150 ps | 136.4 ps | r31 sign-off run |
+| Gray pointers, launch to first synchronizer flop | 6.0 ns | at most 1.959 ns ss (`runs/gray_bus_report.txt`) | r31 |
+| Gray pointer bit-to-bit spread | 2.0 ns | at most 0.245 ns ss | r31 |
+| elastic storage to core read register | 10 ns | at most 3.604 ns ss | r31 |
+| slew, capacitance, fanout | 0.75 ns and the Liberty limits | no pin over; worst slew 0.634 ns at an SRAM address pin (ss), worst capacitance 14.2 fF against 27.6 (tt) | r31 sign-off run |
+| antenna ratios | the PDK's | no net over in the sign-off check; no gate over on the GDS, SRAMs' own metal and gates included (`scripts/antenna_gds.py`) | r31 sign-off run and own checks |
+| scan chains, 0011 flush | 8 chains | 8 chains of 987, 7,896 flops, pass on the final netlist | r31 |
+| control outputs known after reset | no X | pass on the final netlist | r31 |
+| static IR drop per rail | 3% | 0.85% (VGND), 0.54% (VPWR) | r31 sign-off run |
+| utilization, outline | 46%, 4:1 | 47.1%, core 4,554 x 1,137 um (4.0:1) | r31 |
+| die, outline goal | 5.08 mm2 | 5.305 mm2 (4,575 x 1,160 um) (**miss**) | r31 |
+| standard cells | 38,000 planned; the `size` check allows 1.5 times, 57,000 | 41,580 as the `size` check counts them (buffers and ties aside), 41,759 after synthesis, at 3 taps per branch | r31 sign-off run |
 
 Timing figures that include an SRAM arc rest on the typical-only SRAM model and
 are estimates. Runs and their records are in `runs/runs.rst`.
@@ -114,7 +123,7 @@ failure in a release run (`runs/r26_clean_signoff.rst`).
 
 Tags are not kept, so no `v1.1` tag is set. Release 1.1's hand-off views,
 Gray-bus report, latency results and picture were made from r26's layout.
-The committed ones, and the integration notes' tables, are now r29's.
+The committed Gray-bus report, latency results and picture are now r31's; the integration notes' tables are r29's (r31 has the same placement and clock tree stages).
 
 ## RTL freeze
 
@@ -129,7 +138,7 @@ declared at commit 555ac40 two changes were made, each with r13's timing
 report as its reason: register reads start the read multiplexer from a core
 register, one cycle later than before, and the memory read multiplexer is
 selected by a core register that holds the accepted request's region. The
-bench, coverage and mutants pass on the RTL of 66ddc58 in r29's sign-off run.
+bench, coverage and mutants pass on the RTL of 66ddc58 in r29's and r31's sign-off runs.
 
 | figure | value | source |
 |---|---|---|
@@ -166,7 +175,7 @@ KLayout with its Python module, Python 3 and the sky130A PDK with
 
 | command | does |
 |---|---|
-| `make ci` | the test command: bench, coverage, mutants, model and case checks, four-state run, flow through placement, floorplan check, `signoff --early` |
+| `make ci` | the test command: bench, coverage, mutants, model and case checks, four-state run, antenna check self-test, flow through placement, floorplan check, `signoff --early` |
 | `make bench` | the testbench under `signoff` |
 | `make bench-taps4` | the testbench at the other accepted `TAPS_PER_BRANCH` |
 | `make place` | synthesis, floorplan, power grid, scan and placement |
@@ -174,7 +183,7 @@ KLayout with its Python module, Python 3 and the sky130A PDK with
 | `make route` | clock trees, global and detailed routing |
 | `make eco` | three ECO rounds on the routed database's extraction, with the `shift` hold cells and the antenna diodes, then up to three electrical rounds until one has nothing to mend |
 | `make finish` | fill, final database, netlist, extraction and GDS |
-| `make own-checks` | the project's own checks on the final layout: clock report, clock parity and its self-test, Gray-bus and release-path reports, floorplan, scan flush, four-state run |
+| `make own-checks` | the project's own checks on the final layout: clock report, clock parity and its self-test, Gray-bus and release-path reports, floorplan, scan flush, four-state run, antenna ratios on the GDS |
 | `make signoff` | every stage as its keys demand, the whole `signoff run signoff/hebe.toml`, then `make own-checks` (r29 took 2 h 16 min from synthesis to the end of the own checks, at the pinned thread counts, beside other jobs) |
 | `make handoff` | the hand-off views from the final database into `build/handoff` (GDS, abstract LEF, netlists, SPEF at three RC corners, self-contained SDC per mode and corner, timing models), each checked |
 | `make gray-bus-report` | `runs/gray_bus_report.txt` from the final layout at ss and ff |
